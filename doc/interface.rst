@@ -1,0 +1,318 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, formats, registers and resets of the RLM engine
+.. ============================================================================
+
+=========================================
+RLM engine interface specification
+=========================================
+
+1. Function
+===========
+
+The RLM engine dilates or erodes binary images that arrive as lists of runs,
+one line of up to 16,384 pixels at a time, and sends the result out as run
+lists of the same form. The structuring element has up to 8 rows (height
+``h``), an origin row ``o`` and up to 16 segments. Each segment ``i`` has a
+row offset ``d(i)`` in 0 to ``h``-1, a left extension ``l(i)`` and a right
+extension ``r(i)``, each 0 to 16,383 pixels.
+
+For an input image ``A`` of width ``W`` and height ``H``, the output image has
+the same size. Pixels outside the image count as 0 in dilation and as 1 in
+erosion. With ``x`` in 0 to ``W``-1 and ``y`` in 0 to ``H``-1:
+
+* Dilation: ``out(x, y)`` is 1 when some segment ``i`` and some column ``p``
+  in [``x - r(i)``, ``x + l(i)``] have ``A(p, y + o - d(i)) = 1``.
+* Erosion: ``out(x, y)`` is 1 when every segment ``i`` and every column ``p``
+  in [``x - l(i)``, ``x + r(i)``] have ``A(p, y - o + d(i)) = 1``.
+
+Dilation is therefore the Minkowski sum of the image and the element, and
+erosion its Minkowski difference, the complement of the dilation of the
+complemented image by the reflected element. An element with no segment
+gives an empty image in dilation and a full image in erosion.
+
+2. Ports
+========
+
+The ports are listed below by interface. Every input budget and output budget
+is counted from the mean clock arrival at the port registers.
+
+============  =====  ======  =====  ===============================================
+Port          Dir    Width   Clock  Description
+============  =====  ======  =====  ===============================================
+clk           in     1              Core clock, 100 MHz
+rst_n         in     1              Core reset, active low, asynchronous assertion
+fclk          in     1              Fabric clock, 50 MHz, asynchronous to ``clk``
+frst_n        in     1              Fabric reset, active low, released on ``fclk``
+rin_valid     in     1       clk    Run input beat valid
+rin_ready     out    1       clk    Run input beat accepted when high with valid
+rin_data      in     32      clk    Run input word (section 3.1)
+rout_valid    out    1       clk    Run output beat valid
+rout_ready    in     1       clk    Run output beat accepted when high with valid
+rout_data     out    64      clk    Two run output words (section 3.2)
+ahb_sel       in     1       fclk   HSEL
+ahb_addr      in     12      fclk   HADDR[11:0]
+ahb_trans     in     2       fclk   HTRANS
+ahb_write     in     1       fclk   HWRITE
+ahb_size      in     3       fclk   HSIZE
+ahb_burst     in     3       fclk   HBURST, not used
+ahb_prot      in     4       fclk   HPROT, not used
+ahb_mastlock  in     1       fclk   HMASTLOCK, not used
+ahb_wdata     in     32      fclk   HWDATA
+ahb_ready     in     1       fclk   HREADY of the bus
+ahb_readyout  out    1       fclk   HREADYOUT of this slave
+ahb_rdata     out    32      fclk   HRDATA
+ahb_resp      out    1       fclk   HRESP, 1 for ERROR
+pix_in        in     160     clk    Pixel bus from the sensor interface
+pix_out       out    160     clk    Pixel bus to the frame-store DMA
+test_mode     in     1              Test mode, 0 in functional operation
+scan_en       in     1       clk    Scan shift enable
+scan_in       in     16      clk    Scan chain inputs
+scan_out      out    16      clk    Scan chain outputs
+============  =====  ======  =====  ===============================================
+
+A transfer on ``rin`` or ``rout`` takes place at a rising edge of ``clk`` where
+valid and ready are both high. Valid never waits for ready, and once raised it
+stays high with the same data until the transfer. Ready may change in any
+cycle.
+
+``pix_out`` equals ``pix_in`` delayed by exactly two ``clk`` cycles, bit for
+bit. The pixel stages have no reset and no enable.
+
+In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
+not used. ``scan_out`` is 0 in functional operation.
+
+3. Run formats
+==============
+
+3.1 Input word
+--------------
+
+A row is sent as its runs in increasing column order, one run per beat. The
+beat that ends a row has ROW_END set. A row without any run is sent as one
+beat with EMPTY and ROW_END set. The beat that ends the last row of a frame
+also has FRAME_END set. The input word is laid out as follows.
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+31       ROW_END    Last beat of a row
+30       EMPTY      The beat carries no run
+29       FRAME_END  Last beat of a frame. It implies ROW_END
+28       --         Reserved, must be 0, ignored
+27:14    FIRST      First column of the run
+13:0     LAST       Last column of the run
+=======  =========  ==========================================================
+
+A run is malformed when FIRST is greater than LAST, when LAST is greater than
+the frame's last column, or when FIRST is not greater than the LAST of the
+previous run of the same row. A malformed run is dropped and sets
+ERROR.RUN (section 5.4), while the flags of its beat still take effect.
+Abutting runs (FIRST equal to the previous LAST plus 1) are accepted.
+
+A row holds at most 512 runs. Runs after the 512th of a row are dropped, the
+row is marked dense and ERROR.DENSE is set. Every output row that reads a
+dense row carries DENSE on its row-end word.
+
+A frame starts with the first beat accepted after the run input is enabled,
+or after a beat with FRAME_END. Its height ``H`` is its number of rows, at most
+65,535.
+
+3.2 Output word
+---------------
+
+``rout_data`` carries two output words per beat. Word 0 (bits 31:0) comes
+before word 1 (bits 63:32) in the stream. Each output row is sent as its runs
+in increasing column order. The last word of a row has ROW_END set. When the
+row has runs, this is the word of its last run. When it has none, it is a
+word with ROW_END set and VALID clear. The output word is laid out as follows.
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+31       ROW_END    Last word of an output row
+30       VALID      The word holds a run
+29       FRAME_END  Set with ROW_END on the last row of a frame
+28       DENSE      Set with ROW_END when the row read a dense input row
+27:14    FIRST      First column of the run
+13:0     LAST       Last column of the run
+=======  =========  ==========================================================
+
+Output runs are maximal, so the FIRST of a run is greater than the LAST of the
+previous run of its row plus 1. Word 0 of a beat always holds a run or a row
+end. Word 1 is all zero (a pad) when no second word was ready, and a
+receiver skips words with VALID and ROW_END both clear.
+
+A frame of ``H`` input rows gives exactly ``H`` output rows, in order.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+``clk`` runs at 100 MHz with a high time of 4.75 to 5.25 ns. The row banks
+return read data after the falling edge of ``clk``, so the duty cycle limit is
+part of the timing budget. ``fclk`` runs at up to 50 MHz and has no phase
+relation to ``clk``.
+
+4.2 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk``. It must stay low for at least 60 ns, which is three
+``fclk`` periods, so that the fabric side always sees it. A core reset alone
+has the following effect.
+
+* Every register of the core domain is cleared, the register file returns to
+  its reset values and any frame in flight is lost.
+* ``rin_ready`` and ``rout_valid`` are low from the assertion of ``rst_n`` and
+  stay low until the synchronizer has released the core. ``rin_ready`` then
+  stays low until software sets CTRL.ENABLE.
+* The contents of the element store are undefined. Software must write every
+  segment word that it uses again before the next frame.
+* The pixel stages keep running.
+* AHB transfers end with ERROR from the fabric side's sight of the reset until
+  the release has crossed to ``fclk``, which is at most three ``fclk`` cycles
+  after the synchronizer releases the core.
+
+4.3 Fabric reset
+----------------
+
+``frst_n`` is the bus reset of the AHB-Lite fabric. It is asserted
+asynchronously and released on a rising edge of ``fclk``, and it must stay
+low for at least two ``fclk`` periods. It clears only the AHB bridge, and the
+engine keeps streaming. A transfer in the first ``fclk`` cycle after the
+release is accepted.
+
+4.4 Modes
+---------
+
+Two modes are defined. In functional mode ``test_mode`` and ``scan_en`` are 0.
+In scan shift mode both are 1, the fabric-domain registers are clocked from
+``clk`` and ``clk`` is the test clock at 25 MHz. With ``test_mode`` high the core
+reset synchronizer is bypassed.
+
+5. Registers
+============
+
+5.1 Access
+----------
+
+The registers are reached through the AHB-Lite port. Only word transfers
+(HSIZE = 2) at word-aligned addresses are supported, and any other size ends
+with ERROR. Every NONSEQ or SEQ transfer crosses to the core clock and takes
+wait states. IDLE and BUSY transfers end with a zero-wait OKAY. HBURST, HPROT
+and HMASTLOCK are ignored. An ERROR response takes two cycles, as AHB-Lite
+requires. A read of an unmapped address, or a write to one, ends with ERROR.
+Writes to read-only fields are ignored.
+
+5.2 Register map
+----------------
+
+The register map is listed below. Offsets are in bytes.
+
+==============  ============  =====  =========================================
+Offset          Name          Type   Description
+==============  ============  =====  =========================================
+0x000           ID            RO     0x524C_4D10
+0x004           CTRL          RW     Run input control
+0x008           STATUS        RO     Engine state
+0x00C           ERROR         W1C    Sticky error flags
+0x010           MODE          RW     Operation of the next frame
+0x014           LAST_COLUMN   RW     Line width minus one for the next frame
+0x018           ELEMENT       RW     Element shape for the next frame
+0x01C           FRAMES        RO     Frame counters
+0x400 to 0x7FC  SEGMENT[256]  RW     Element store, 16 slots of 16 segments
+==============  ============  =====  =========================================
+
+5.3 Fields
+----------
+
+The fields and their reset values are listed below.
+
+============  =======  ===========  ===========  ===============================
+Register      Bits     Field        Reset        Description
+============  =======  ===========  ===========  ===============================
+CTRL          0        ENABLE       0            Opens the run input
+CTRL          1        RESYNC       0            Discard up to the next frame end
+STATUS        0        ACCEPTING    0            ``rin_ready`` may be high
+STATUS        1        DISCARDING   0            Beats are being discarded
+STATUS        2        BUSY         0            A frame is in the engine
+STATUS        3        LOADING      0            An element is being loaded
+ERROR         0        RUN          0            A malformed run was dropped
+ERROR         1        DENSE        0            A row over 512 runs was cut
+ERROR         2        ELEMENT      0            The element had a bad field
+MODE          0        ERODE        0            1 for erosion, 0 for dilation
+LAST_COLUMN   13:0     LAST_COLUMN  16383        Line width minus one
+ELEMENT       4:0      SEGMENTS     0            Number of segments, 0 to 16
+ELEMENT       10:8     HEIGHT_M1    0            Element height minus one
+ELEMENT       14:12    ORIGIN       0            Origin row
+ELEMENT       19:16    SLOT         0            Slot of the element store
+FRAMES        15:0     FRAMES_IN    0            Frames started at the input
+FRAMES        31:16    FRAMES_OUT   0            Frames ended at the output
+SEGMENT[k]    30:28    OFFSET       undefined    Row offset of the segment
+SEGMENT[k]    27:14    LEFT         undefined    Left extension
+SEGMENT[k]    13:0     RIGHT        undefined    Right extension
+============  =======  ===========  ===========  ===============================
+
+Unlisted bits read 0, except bit 31 of a SEGMENT word, which reads back as
+written and is not used. The counters wrap.
+
+Setting CTRL.ENABLE opens the run input. Clearing it closes the input after
+the beat in progress, and frames in the engine still finish. When RESYNC is
+written as 1 with ENABLE, the engine accepts beats and discards them up to
+and including the next beat with FRAME_END, and the following beat starts a
+frame. RESYNC reads 1 while beats are discarded and clears itself after the
+frame end.
+
+Slot ``s`` of the element store holds segments 0 to 15 at SEGMENT[16s] to
+SEGMENT[16s+15]. A frame uses the first SEGMENTS words of slot SLOT. A
+SEGMENTS value above 16 is taken as 16, an ORIGIN above HEIGHT_M1 as
+HEIGHT_M1, and a segment whose OFFSET is above HEIGHT_M1 is not used. Each of
+these sets ERROR.ELEMENT when the frame starts.
+
+5.4 When settings take effect
+-----------------------------
+
+CTRL takes effect in the cycle after the write. MODE, LAST_COLUMN, ELEMENT
+and the element store are read when the first beat of a frame is accepted, so
+they apply to the next frame that starts after the write. A write in the
+same ``clk`` cycle as a first beat applies to the frame after that one.
+
+6. Shared resources and ordering
+================================
+
+The outcome wherever two requests meet on one address or resource is listed
+below.
+
+==========================================  ===================================
+Case                                        Outcome
+==========================================  ===================================
+SEGMENT access while an element is loaded   The access waits until the load ends
+Settings write and first beat in one cycle  The frame uses the old settings
+Input row and a bank still read             ``rin_ready`` is low until a bank is free
+Output buffer full                          The merge stalls, no run is lost
+Output buffer empty                         ``rout_valid`` is low
+Next frame's first beat while the leaves    ``rin_ready`` is low until the leaves
+have not switched to the previous frame     have switched
+AHB transfer during a core reset            ERROR
+AHB transfer in flight at a core reset      ERROR, or OKAY with the data of
+                                            before the reset; the order is free
+AHB write in flight at a fabric reset       The write may or may not take effect
+==========================================  ===================================
+
+7. Rate and latency
+===================
+
+A row whose segments read ``B`` different row banks merges at most
+min(4, ``B``) candidate intervals per cycle, and the output carries at most
+two runs per cycle. A row with ``N`` candidate intervals and ``M`` output runs
+therefore takes about max(``N``/min(4, ``B``), ``M``/2) cycles.
+
+The first-run latency is counted from the clock edge at which a row bank
+captures the first read address of an output row to the edge at which the
+output buffer writes the row's first run. It is at most 10 cycles at 16
+leaves for a dilation row whose first two candidates in merge order belong to
+different output runs and come from leaves on different banks, with the
+engine otherwise idle.
