@@ -8,6 +8,7 @@ module rlm_leaf
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic                             load_valid,
   input  logic                             load_enable,

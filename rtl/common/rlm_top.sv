@@ -288,6 +288,7 @@ module rlm_top
     rlm_leaf u_leaf (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .load_valid       (load_valid[leaf]),
       .load_enable      (load_enable),
       .load_offset      (load_offset),
