@@ -1,0 +1,310 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of the RLM engine plan and their cover
+.. ============================================================================
+
+=========================
+RLM engine design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. Each finding below gives the case that fails,
+its severity, the fix that the RLM engine design plan now holds, and the
+testbench run or layout run that covers it. Serious findings give a wrong
+result, a lock-up or a missed target. Minor findings cost margin or clarity.
+The runs are described in section 3.
+
+1.1 Serious findings
+--------------------
+
+The serious findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An element of eight rows and one column over runs [100, 300] and
+       [500, 700] puts four candidates starting at column 100 in both windows
+       of a level-3 node. When a candidate may leave only if the other window
+       holds a later one, nothing leaves and the tree stops. Runs clipped at
+       column 0 stop it the same way.
+     - Serious
+     - Merge order breaks ties towards the left child. A left candidate
+       leaves when the right window shows one that does not precede it or the
+       right marker, and a right candidate when the left window shows a
+       strictly later one or the left marker. Each node asserts that it moves
+       whenever both windows hold an entry and its parent has room.
+     - equal_starts, with the node assertion active in every run
+   * - R2
+     - A child that writes only when its parent has four free entries loses
+       rate. A 5x5 disc on vertical stripes splits the candidates 4:1 between
+       the two halves of the tree, the root queue cycles through 4, 5 and 2
+       entries, and the tree passes 3.33 candidates per cycle, below the
+       3,600 per 1,000 cycles of the goal. A 3:1 split gives 3.56.
+     - Serious
+     - A child writes min(4, free) candidates, where free is the parent's
+       registered count of free entries at the start of the cycle.
+     - workload (``candidates_per_kcycle``), splits (4:1 and 3:1 figures)
+   * - R3
+     - The first latency table left out the coalescer's wait for the
+       candidate that closes the first run. At ss the read stage, with up to
+       1.9 mm of wire, a 9:1 select, widening and clipping, needs 9 to
+       11.5 ns, and with a register added the count reached edge 11.
+     - Serious
+     - A crossbar register at each leaf. Complement and pack drive the FIFO
+       macros straight from the coalescer output register. The bound is 10
+       edges with none spare, for the case that the interface specification
+       states (section 7), and ``LEAVES`` is at most 16.
+     - latency (``first_run_latency_cycles``). Placed timing at ss of the
+       crossbar stage and of the coalescer output register to the FIFO
+       macros
+   * - R4
+     - The last h-1-o output rows of a frame start after its frame-end beat.
+       When the next frame's first beat loads its element, mode and width
+       into the leaves, those rows are computed with the next frame's
+       settings.
+     - Serious
+     - Each leaf holds a current and a next segment set, with mode and last
+       column. Every row carries the frame change (``row_new_frame``), and a
+       leaf switches at the first row of the new frame.
+     - frames (back-to-back frames that change element, mode and width,
+       with h = 8 and o = 0)
+   * - R5
+     - Port 1 of every row bank is tied off, so a bank gives one run per
+       cycle. A 3x3 element then merges at most three candidates per cycle, a
+       2x2 element two and a one-row element one, not the four that the
+       rate statement assumed.
+     - Serious
+     - The rate is stated as min(4, B) candidates per cycle for B banks
+       read, with at most two output runs per cycle. The sustained workload
+       uses an element of at least four rows on different banks.
+     - rate3 (three-row element, rate printed and checked against the
+       bound), workload
+   * - R6
+     - ``frst_n`` falling just before the core samples the held address and
+       data cleared them, and the core wrote a torn or zeroed word. A late
+       acknowledge of that access then ended the next transfer with stale
+       data.
+     - Serious
+     - The held words have no reset. The bridge raises a new request only
+       while its synchronized acknowledge is low, and the core side drops an
+       access that it had not begun when the request fell (plan, section 8).
+     - fabric_reset (``frst_n`` in each cycle of a transfer), both_resets
+   * - R7
+     - With the acknowledge already synchronized and the core reset not yet
+       seen by the fabric side, the bridge answered OKAY with cleared or
+       mixed read data.
+     - Serious
+     - The core-side read data and response registers have no reset. The
+       interface specification states that an access in flight at a core
+       reset ends with ERROR, or with OKAY and its data of before the reset,
+       and that the order is free.
+     - core_reset (``rst_n`` in each cycle of a transfer), both_resets
+   * - R8
+     - With ``frst_n`` passed through a two-stage synchronizer, the bridge
+       stayed in reset for two cycles after the bus had left it. It missed
+       the master's first address phase and ended that data phase with OKAY.
+     - Serious
+     - ``frst_n`` is the bus reset, released on an ``fclk`` edge, and clears
+       the bridge directly with recovery and removal timed. Only the core
+       reset is synchronized, and the synchronized core reset state starts
+       as "core running" after a fabric reset.
+     - fabric_reset (a write and a read in the first ``fclk`` cycle after
+       the release). Recovery and removal in sign-off timing
+   * - R9
+     - Every unit except the output buffer was placed west of x = 1,577 um,
+       about 81,000 cells in 1.30 mm2, which is near 81 % before taps and
+       repair.
+     - Serious
+     - A planned density for each floorplan region. The upper tree levels,
+       the coalescer and the output stage move into the FIFO strips and
+       middle channel, and level-2 nodes move east until both regions are
+       near 64 %.
+     - The layout check of placed density by region, which fails above the
+       plan's figures. The global-route congestion map
+   * - R10
+     - With a 150 um pixel gap a macro row needs 2,912 um, which fits the
+       3:2 outline at 56 % only for a placed cell area of 0.99 mm2 or more.
+     - Serious
+     - An 80 um gap, which holds 160 pins at the 0.46 um met2 pitch. A row
+       then needs 2,842 um and fits from 0.84 mm2. The outline is taken from
+       a trial placement, and the arrangement is revisited below 0.84 mm2.
+     - Trial placement at the outline computed from the measured cell area,
+       before the outline is fixed. The layout check of utilization
+   * - R11
+     - Each node writes its picks into the parent's queue, so one cycle holds
+       the child's compare, pick and lane select and the parent's entry
+       write. With mux-tree selects that path is 9.5 to 10.7 ns at ss.
+     - Serious
+     - One-hot picks with AND-OR selects for lanes and entries, a registered
+       free count, a budget of 7.7 ns at ss with OCV, and a limit on the wire
+       from a node to its parent.
+     - Placed timing of the node loop at ss, with the worst path recorded
+
+1.2 Minor findings
+------------------
+
+The minor findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Rows were read as y - o + d, which is a correlation, while runs were
+       widened to [f - left, l + right], which is a Minkowski sum. A 2x2
+       element then dilated a single pixel into mirrored rows.
+     - Minor
+     - Output row y reads input row y + o - d and starts when row y + o is
+       complete. Erosion reads row y - o + d.
+     - random (checked against the bitmap model), frames
+   * - M2
+     - An image of many small separate objects gives nearly one output run
+       per candidate, and the output at two runs per beat then sets the row
+       time rather than the tree.
+     - Minor
+     - The row time is stated as max(N / min(4, B), M / 2) cycles.
+     - workload and rate3 measure the rate. No run checks the M / 2 term on
+       its own
+   * - M3
+     - More than 16 leaves adds a fifth tree level and breaks the bound of
+       10 cycles.
+     - Minor
+     - ``LEAVES`` is at most 16.
+     - latency, at the ``LEAVES`` value that synthesis sets
+   * - M4
+     - A leaf that ran ahead could leave its data in a bank's shared read
+       register and block a slower leaf on the same bank.
+     - Minor
+     - A leaf issues a read only against queue room that is reserved for all
+       its reads in flight and the candidates that it still holds.
+     - workload (two segments on each element row, so two leaves share a
+       bank), random
+   * - M5
+     - Resetting the pixel stages with the core would drop sensor words at
+       every core reset.
+     - Minor
+     - The pixel stages have no reset.
+     - The two-cycle pixel check in every run, core_reset included
+   * - M6
+     - Some port-1 tie pins are on the east short edge and on the far long
+       edge of a row bank, where a 10 um strip at the core edge cannot reach
+       them.
+     - Minor
+     - Port 1 is tied off from cells in the band, through the side channels.
+     - Detailed routing without violations and sign-off LVS
+   * - M7
+     - The FIFO read address pins are on the east short edges, and a 30 um
+       middle channel cannot hold the read registers and the output stage.
+     - Minor
+     - A 50 um middle channel, and side channels for the read address pins.
+     - The layout check of keep-outs and the global-route congestion map.
+       Placed timing of the ``rout`` ports
+
+2. Further cases
+================
+
+The cases below are not in the review of the plan. They concern the contract
+between the units and the reset rules, and are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A short frame is computed with the next frame's element. With h = 3
+       and the output stalled, frame B's element in the next sets is
+       overwritten by frame C's load before the leaves have switched to B.
+       With h = 1, o = 0 and an empty first row, row 0 could start before
+       the 16 segment reads of the load have ended.
+     - Serious
+     - The first beat of a frame is held until the leaves have switched to
+       the previous frame's settings. No output row of a frame starts before
+       that frame's load has ended.
+     - frames (the stalled three-row case and the empty first row)
+   * - F2
+     - The half-period read from the sky130 macros was signed off with a
+       delay near typical and an ideal duty cycle, which hides the loss of
+       margin at the slow corner and with a late falling edge.
+     - Serious
+     - The SRAM delays are derated at the slow corner by the standard cells'
+       slow-to-typical ratio. The falling edge of ``clk`` is timed at its
+       latest allowed position, and the duty cycle limit is given to the
+       chip in the integration notes.
+     - Sign-off timing at ss, setup of the read registers beside the macros
+   * - F3
+     - After a core reset alone the source goes on sending the rest of the
+       frame that the reset broke, and the engine takes it as a new frame.
+     - Serious
+     - ``rin_ready`` stays low after a core reset until software sets
+       CTRL.ENABLE. CTRL.RESYNC discards beats up to and including the next
+       frame end.
+     - core_reset, registers
+   * - F4
+     - An asynchronous core reset that meets an element store write can
+       corrupt the word written or another word of the store.
+     - Serious
+     - The interface specification states that a core reset leaves the
+       element store undefined and that software writes every segment in use
+       again.
+     - core_reset, which scrambles the store after the reset
+   * - F5
+     - A fabric reset meets a SEGMENT access that waits for an element load.
+       The fabric side leaves reset, sees the acknowledge low and raises the
+       request of the next transfer while the core side still runs the old
+       access. The old access then acknowledges, and the new transfer ends
+       with the old response.
+     - Serious
+     - When the request falls during an access, the core side raises the
+       acknowledge at once and holds it until the access ends, so the fabric
+       side cannot raise the next request earlier. ``frst_n`` lasts at least
+       two ``fclk`` periods, so that the acknowledge is up before the fabric
+       side first samples it after the release (plan, sections 7 and 8).
+     - fabric_reset, with ``frst_n`` during a SEGMENT access that waits for
+       an element load
+
+3. Runs
+=======
+
+The testbench runs named above are listed below. Each is a run of the
+self-checking testbench against the bitmap reference model.
+
+================  ==============================================================
+Run               Content
+================  ==============================================================
+workload          Sustained dilation and erosion on full lines, an element of at
+                  least four rows on different banks, rate figure
+latency           The latency case of the interface specification, section 7
+random            Random images, widths, elements, modes and stalls
+equal_starts      Equal first columns across many leaves, runs clipped at 0
+splits            Candidate splits of 4:1 and 3:1 between the tree halves
+frames            Back-to-back frames that change settings, short frames
+rate3             Three-row element on three banks, rate against the bound
+dense_malformed   Rows over 512 runs, malformed runs, EMPTY without ROW_END
+core_reset        ``rst_n`` alone at its minimum length, in mid-traffic
+fabric_reset      ``frst_n`` alone at its minimum length in each transfer cycle
+both_resets       Both resets at their minimum lengths from a random state
+registers         Every register and field, ordering cases, RESYNC, pixel bus
+================  ==============================================================
+
+The layout runs named above are the trial placement, the placed timing at ss,
+global routing, detailed routing and the sign-off run, each with its record.

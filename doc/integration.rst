@@ -1,0 +1,265 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes of the RLM engine hard block
+.. ============================================================================
+
+=============================
+RLM engine integration notes
+=============================
+
+1. Block
+========
+
+The RLM engine is delivered as one hard block, ``rlm_top``, laid out on
+sky130hd (sky130_fd_sc_hd). It contains about 85,000 standard cells and 14
+SRAM macros, and its outline is a rectangle 3:2 wide. Its function, ports and
+registers are specified in the RLM engine interface specification, and its
+design in the RLM engine design plan. The measured figures of section 10 are
+filled in when the outline is fixed and again at hand-off.
+
+2. Pins
+=======
+
+2.1 Sides
+---------
+
+The pins are placed by interface on the edges listed below.
+
+==============  ======================================================  ======  =======
+Edge            Ports                                                   Pins    Layer
+==============  ======================================================  ======  =======
+North           ``pix_in[159:0]``                                       160     met2
+South           ``pix_out[159:0]``                                      160     met2
+West            ``rin_*``, ``ahb_*``, ``clk``, ``rst_n``, ``fclk``,     166     met3
+                ``frst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+                ``scan_out``
+East            ``rout_*``                                              66      met3
+==============  ======================================================  ======  =======
+
+The layers are those planned and are confirmed by the LEF view. The pixel bus
+keeps the neighbours' bit order. Bit k of ``pix_in`` and bit k of ``pix_out``
+are at the same x position, with bit 0 at the west end, so the bus runs
+straight across the block. The 160 pins of each edge lie within an
+80 um gap between two macros, at the 0.46 um met2 pitch. The macro rows are
+flush with the north and south edges, so the west and east pins lie between
+the macro rows. The ``rout`` pins are near the middle of the east edge, in
+front of the output buffer's channel.
+
+2.2 Positions
+-------------
+
+The pin positions are taken from the layout. They are listed below once the
+outline is fixed.
+
+================================  ==================================
+Item                              Value
+================================  ==================================
+x range of ``pix_in`` and         pending
+``pix_out``
+y range of the west pins          pending
+y range of the east pins          pending
+Order along the west edge         pending
+Full pin list with coordinates    In the LEF view at hand-off
+================================  ==================================
+
+3. Clocks
+=========
+
+The block has two functional clocks and one test clock, listed below.
+
+==========  =========  =============================  =================================
+Clock       Mode       Frequency                      Requirement at the pin
+==========  =========  =============================  =================================
+``clk``     func       100 MHz                        High time 4.75 to 5.25 ns
+``fclk``    func       50 MHz at most                 None, asynchronous to ``clk``
+``clk``     shift      25 MHz                         Test clock of every scan chain
+==========  =========  =============================  =================================
+
+The duty cycle limit of ``clk`` (47.5 to 52.5 %) is part of the block's
+timing. The row banks give their read data after the falling edge of
+``clk``, and the register that takes it has only the rest of the period. The
+block is signed off with the falling edge at 5.25 ns, and a falling edge
+later than that at the pin takes margin from that path. ``fclk`` may have any phase and any lower
+frequency. In shift mode ``fclk`` is not used, because the fabric registers
+are clocked from ``clk`` through the block's clock mux.
+
+The clock insertion delay from ``clk`` and ``fclk`` to the port registers is
+given in the Liberty views, and its mean figure in section 10.
+
+4. Resets
+=========
+
+The resets are listed below with the conditions that the chip must meet.
+
+==========  ============  =======================  ==============================
+Reset       Assertion     Release                  Minimum low time
+==========  ============  =======================  ==============================
+``rst_n``   Asynchronous  Any time, synchronized   3 ``fclk`` periods (60 ns at
+                          inside the block         50 MHz)
+``frst_n``  Asynchronous  On a rising edge of      2 ``fclk`` periods (40 ns at
+                          ``fclk``, with the       50 MHz)
+                          recovery and removal
+                          times of the Liberty
+                          views
+==========  ============  =======================  ==============================
+
+``frst_n`` is the reset of the AHB-Lite fabric and is not synchronized in the
+block. Either reset may be asserted alone. What each one clears, and the
+outcome of a transfer in flight, are given in the interface specification
+(sections 4.2, 4.3 and 6). The pixel bus keeps running through both.
+
+5. Modes and test pins
+======================
+
+The modes are listed below with the levels of the test pins.
+
+========  =============  ===========  ========================================
+Mode      ``test_mode``  ``scan_en``  Clocks and resets
+========  =============  ===========  ========================================
+func      0              0            ``clk`` and ``fclk`` run, ``scan_in``
+                                      is not used
+shift     1              1            ``clk`` at 25 MHz clocks both domains,
+                                      ``rst_n`` and ``frst_n`` held high
+========  =============  ===========  ========================================
+
+``test_mode`` is a static pin. It selects the clock of the fabric registers
+through a plain multiplexer and bypasses the core reset synchronizer, so it
+changes only while both clocks are stopped or both resets are asserted. The
+block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
+register is on a chain, the pixel stages included, and the fabric registers
+form a chain of their own. ``scan_out`` carries the last register of each
+chain and is not defined in functional mode. Capture is not a signed-off
+mode. The chain lengths and the shift timing at the scan pins are given in
+section 10 and in the shift-mode SDC.
+
+6. Port budgets
+===============
+
+Port timing is given as the delay outside the block, counted from the mean
+clock arrival at the block's port registers. An input delay is the time
+after that clock edge at which the input reaches the pin, and an output delay
+is the time that the outside needs from the pin to its next register. The
+block takes the rest of the period, less the setup uncertainty. The budgets
+are listed below, with a minimum delay of 0 ns on every port.
+
+==========  =======  ==========  =====================  ========================
+Ports       Clock    Period      Delay outside (in      Period less the delay
+                                 and out)               outside
+==========  =======  ==========  =====================  ========================
+``rin_*``   clk      10.0 ns     4.0 ns                 6.0 ns
+``rout_*``  clk      10.0 ns     4.5 ns                 5.5 ns
+``pix_*``   clk      10.0 ns     5.0 ns                 5.0 ns
+``ahb_*``   fclk     20.0 ns     9.0 ns                 11.0 ns
+==========  =======  ==========  =====================  ========================
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` in the block's timing,
+and every output drives 10 fF, or 20 fF on the pixel bus. A stronger load or
+a weaker driver at the chip must be timed with the block's Liberty views.
+The clock arrival that the budgets count from is the mean arrival at the
+port registers, so the chip balances its neighbours against that figure.
+
+7. Power
+========
+
+The block has the supplies ``VDD`` and ``VSS``. Its grid has met1 rails,
+vertical met4 straps and horizontal met5 straps, and the met5 straps are the
+block's supply pins. Signals use met1 to met4, so the chip routes no signal
+over the block, and met5 over the block carries only the block's straps. The
+chip joins the straps on met5 at the block edge.
+
+The block is signed off for a static IR drop of 3 % on each rail, measured
+from its met5 straps, with 10 mW for each SRAM macro. That is the block's
+share of the chip's budget. The drop of the chip grid up to the block's
+straps adds to it, and must fit in the chip's own share. The block's power
+on the sustained workload is given in section 10.
+
+8. Hand-off views
+=================
+
+The views below are built from the block's checkout by its Makefile.
+
+===================  ============================================================
+View                 Content
+===================  ============================================================
+GDS                  Full layout, SRAM macros included
+LEF                  Outline, pins and obstructions on met1 to met5
+Liberty              ss_100C_1v60 and ff_n40C_1v95, functional mode
+Netlist              Routed gate-level Verilog of ``rlm_top``
+SPEF                 Parasitics with the maximum and minimum RC rules
+SDC                  One file for functional mode and one for scan shift mode
+Memory and gate map  Section 9 of this document
+===================  ============================================================
+
+The SRAM macros have typical timing views only. The block is timed with their
+delays derated to the slow corner, and every timing figure of the block's
+views that rests on them is an estimate.
+
+9. Memory and clock-gate map
+============================
+
+The memories, the clock gates and the clock mux of the IHP reference are
+replaced on sky130 as listed below. The instances are named by their path in
+``rlm_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 6 23 23
+
+   * - Wrapper
+     - Instances
+     - Count
+     - IHP reference cell
+     - sky130 cell
+   * - ``rlm_sram_512x32_1p``
+     - ``u_row_banks/g_bank[0..8].u_sram/u_macro``
+     - 9
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - ``rlm_sram_256x32_1p``
+     - ``u_control/u_element_store/u_macro``
+     - 1
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - ``rlm_sram_512x32_2p``
+     - ``u_output_buffer/g_bank[0..3].u_sram/u_macro``
+     - 4
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - ``rlm_clock_gate``
+     - ``u_gate`` in every instance of the wrapper
+     - pending
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_2``
+   * - ``rlm_clock_mux``
+     - ``u_fabric_clock_mux/u_mux``
+     - 1
+     - ``sg13g2_mux2_2``
+     - ``sky130_fd_sc_hd__mux2_2``
+
+On sky130 the single-port wrappers use port 0 of the two-port macro and hold
+port 1 deselected, and the output FIFO banks write on port 0 and read on port
+1. Every write enables all four byte lanes. The sky130 macros give their read
+data after the falling edge of ``clk`` where the IHP macros give it after the
+rising edge, and a read register beside each sky130 macro keeps the cycle
+timing of the IHP block. The clock gates take ``scan_en`` as their test
+enable. The full instance list is written with the hand-off views.
+
+10. Measured values
+===================
+
+The values below are filled in from the layout and its sign-off. None of them
+has been measured yet.
+
+=========================================  ============
+Value                                      Measured
+=========================================  ============
+Die size (um)                              pending
+Core size (um)                             pending
+Standard cells                             pending
+Clock gates                                pending
+Mean ``clk`` arrival at port registers     pending
+Mean ``fclk`` arrival at port registers    pending
+Scan chain lengths                         pending
+Power on the sustained workload            pending
+Static IR drop                             pending
+=========================================  ============
