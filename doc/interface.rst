@@ -34,8 +34,8 @@ gives an empty image in dilation and a full image in erosion.
 2. Ports
 ========
 
-The ports are listed below by interface. Every input budget and output budget
-is counted from the mean clock arrival at the port registers.
+The ports are listed below by interface. Their timing budgets are given in
+the RLM engine integration notes (section 6).
 
 ============  =====  ======  =====  ===============================================
 Port          Dir    Width   Clock  Description
@@ -73,14 +73,16 @@ scan_out      out    16      clk    Scan chain outputs
 
 A transfer on ``rin`` or ``rout`` takes place at a rising edge of ``clk`` where
 valid and ready are both high. Valid never waits for ready, and once raised it
-stays high with the same data until the transfer. Ready may change in any
+stays high with the same data until the transfer. The one exception is a core
+reset, which clears ``rout_valid`` (section 4.2). Ready may change in any
 cycle.
 
-``pix_out`` equals ``pix_in`` delayed by exactly two ``clk`` cycles, bit for
-bit. The pixel stages have no reset and no enable.
+In functional operation ``pix_out`` equals ``pix_in`` delayed by exactly two
+``clk`` cycles, bit for bit. The pixel stages have no reset and no enable.
 
-In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
-not used. ``scan_out`` is 0 in functional operation.
+In functional operation ``test_mode`` and ``scan_en`` are 0, ``scan_in`` is
+not used and ``scan_out`` is not defined. Each bit of ``scan_out`` carries the
+last register of a scan chain.
 
 3. Run formats
 ==============
@@ -99,24 +101,30 @@ Bits     Field      Meaning
 31       ROW_END    Last beat of a row
 30       EMPTY      The beat carries no run
 29       FRAME_END  Last beat of a frame. It implies ROW_END
-28       --         Reserved, must be 0, ignored
+28       RESERVED   Must be 0, ignored
 27:14    FIRST      First column of the run
 13:0     LAST       Last column of the run
 =======  =========  ==========================================================
 
 A run is malformed when FIRST is greater than LAST, when LAST is greater than
 the frame's last column, or when FIRST is not greater than the LAST of the
-previous run of the same row. A malformed run is dropped and sets
-ERROR.RUN (section 5.4), while the flags of its beat still take effect.
+previous run of the same row that was not malformed. A run cut from a dense
+row counts as that previous run. A malformed run is dropped and sets
+ERROR.RUN (section 5.3), while the flags of its beat still take effect.
 Abutting runs (FIRST equal to the previous LAST plus 1) are accepted.
+
+A beat with EMPTY carries no run, and its FIRST and LAST are ignored. A beat
+with EMPTY and without ROW_END has no effect. A beat with EMPTY and ROW_END
+ends the row, which is empty when none of its runs was kept.
 
 A row holds at most 512 runs. Runs after the 512th of a row are dropped, the
 row is marked dense and ERROR.DENSE is set. Every output row that reads a
 dense row carries DENSE on its row-end word.
 
-A frame starts with the first beat accepted after the run input is enabled,
-or after a beat with FRAME_END. Its height ``H`` is its number of rows, at most
-65,535.
+A frame starts with the first beat accepted after a core reset, after a beat
+with FRAME_END, or after the beats that RESYNC discards. Clearing CTRL.ENABLE
+in the middle of a frame only pauses it, and the frame goes on when ENABLE is
+set again. The height ``H`` of a frame is its number of rows, at most 65,535.
 
 3.2 Output word
 ---------------
@@ -160,8 +168,8 @@ relation to ``clk``.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk``. It must stay low for at least 60 ns, which is three
-``fclk`` periods, so that the fabric side always sees it. A core reset alone
+synchronizer on ``clk``. It must stay low for at least three ``fclk`` periods
+(60 ns at 50 MHz), so that the fabric side always sees it. A core reset alone
 has the following effect.
 
 * Every register of the core domain is cleared, the register file returns to
@@ -200,12 +208,13 @@ reset synchronizer is bypassed.
 ----------
 
 The registers are reached through the AHB-Lite port. Only word transfers
-(HSIZE = 2) at word-aligned addresses are supported, and any other size ends
-with ERROR. Every NONSEQ or SEQ transfer crosses to the core clock and takes
-wait states. IDLE and BUSY transfers end with a zero-wait OKAY. HBURST, HPROT
-and HMASTLOCK are ignored. An ERROR response takes two cycles, as AHB-Lite
-requires. A read of an unmapped address, or a write to one, ends with ERROR.
-Writes to read-only fields are ignored.
+(HSIZE = 2) at word-aligned addresses are supported, and any other size or a
+misaligned address ends with ERROR. Every other NONSEQ or SEQ transfer
+crosses to the core clock and takes wait states, unless the core is in reset
+(section 4.2). IDLE and BUSY transfers end with a zero-wait OKAY. HBURST,
+HPROT and HMASTLOCK are ignored. An ERROR response takes two cycles, as
+AHB-Lite requires. A read of an unmapped address, or a write to one, ends
+with ERROR. Writes to read-only fields are ignored.
 
 5.2 Register map
 ----------------
@@ -257,7 +266,9 @@ SEGMENT[k]    13:0     RIGHT        undefined    Right extension
 ============  =======  ===========  ===========  ===============================
 
 Unlisted bits read 0, except bit 31 of a SEGMENT word, which reads back as
-written and is not used. The counters wrap.
+written and is not used. The counters wrap. FRAMES_OUT counts a frame when its
+last row-end word enters the output buffer, which can be before that word
+leaves on ``rout``.
 
 Setting CTRL.ENABLE opens the run input. Clearing it closes the input after
 the beat in progress, and frames in the engine still finish. When RESYNC is
@@ -298,7 +309,7 @@ Next frame's first beat while the leaves    ``rin_ready`` is low until the leave
 have not switched to the previous frame     have switched
 AHB transfer during a core reset            ERROR
 AHB transfer in flight at a core reset      ERROR, or OKAY with the data of
-                                            before the reset; the order is free
+                                            before the reset. Either can occur
 AHB write in flight at a fabric reset       The write may or may not take effect
 ==========================================  ===================================
 
