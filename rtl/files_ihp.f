@@ -1,0 +1,26 @@
+// ============================================================================
+// files_ihp.f
+// Synthesis sources of rlm_top on IHP SG13G2 (reference)
+// ============================================================================
+
+rtl/common/rlm_pkg.sv
+
+rtl/ihp/rlm_sram_512x32_1p.sv
+rtl/ihp/rlm_sram_512x32_2p.sv
+rtl/ihp/rlm_sram_256x32_1p.sv
+rtl/ihp/rlm_clock_gate.sv
+rtl/ihp/rlm_clock_mux.sv
+
+rtl/common/rlm_synchronizer.sv
+rtl/common/rlm_reset_synchronizer.sv
+rtl/common/rlm_pixel_pipe.sv
+rtl/common/rlm_ahb_bridge.sv
+rtl/common/rlm_control.sv
+rtl/common/rlm_row_writer.sv
+rtl/common/rlm_row_banks.sv
+rtl/common/rlm_read_crossbar.sv
+rtl/common/rlm_leaf.sv
+rtl/common/rlm_merge_tree.sv
+rtl/common/rlm_coalescer.sv
+rtl/common/rlm_output_buffer.sv
+rtl/common/rlm_top.sv
