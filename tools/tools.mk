@@ -1,0 +1,7 @@
+# ============================================================================
+# tools.mk
+# Tool rules: synthesis, layout and equivalence
+# ============================================================================
+
+include tools/synth.mk
+-include tools/pnr.mk
