@@ -1,0 +1,65 @@
+# ==============================================================================
+# flow.mk
+# Floorplan, placement and layout check targets
+# ==============================================================================
+
+LAYOUT_DIR   := $(abspath $(BUILD))/flow
+OPENROAD     ?= openroad
+PDK_ROOT     ?= /opt/pdk
+
+PLATFORM_LEF  = /opt/orfs/flow/platforms/sky130hd/lef
+SRAM_LEF      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+LAYOUT_LEFS   = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
+                $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+                $(SRAM_LEF)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                $(SRAM_LEF)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# The hook scripts are no prerequisites inside the flow, so a stage whose
+# scripts changed is cleaned and run again from its start.
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
+                    flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl
+PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
+
+.PHONY: floorplan place
+
+floorplan: $(PNR_RESULTS)/2_floorplan.def
+
+place: $(PLACE_STAGES:%=$(PNR_RESULTS)/%.def)
+
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_INPUTS) $(FLOORPLAN_SCRIPTS)
+	$(PNR_FLOW) clean_floorplan
+	$(PNR_FLOW) floorplan
+
+$(PLACE_STAGES:%=$(PNR_RESULTS)/%.odb) &: $(PNR_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(PNR_FLOW) clean_place
+	$(PNR_FLOW) place
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+LAYOUT_TOOL = LAYOUT_LEFS="$(LAYOUT_LEFS)" $(OPENROAD) -exit -no_splash
+
+.PHONY: check-layout check-layout-bad layout-picture
+
+check-layout: $(PNR_RESULTS)/3_place.def
+	LAYOUT_DEF=$< $(LAYOUT_TOOL) scripts/check_layout.tcl
+
+# The check must fail on a pixel input moved to the west edge
+check-layout-bad: $(PNR_RESULTS)/3_place.def
+	LAYOUT_DEF=$< LAYOUT_BAD_DEF=$(LAYOUT_DIR)/pin_west.def \
+	  $(LAYOUT_TOOL) tests/cases/layout_pin_west.tcl
+	if LAYOUT_DEF=$(LAYOUT_DIR)/pin_west.def $(LAYOUT_TOOL) scripts/check_layout.tcl \
+	  > $(LAYOUT_DIR)/check_layout_bad.log 2>&1; then \
+	  echo "The layout check passed a pin on the wrong edge"; exit 1; fi
+	grep '^FAIL' $(LAYOUT_DIR)/check_layout_bad.log
+	grep -q '^FAIL pin side pix_in' $(LAYOUT_DIR)/check_layout_bad.log
+
+layout-picture: $(PNR_RESULTS)/3_place.def
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$(LAYOUT_DIR)/rlm_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_TOOL) flow/picture.tcl

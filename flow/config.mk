@@ -1,0 +1,74 @@
+# ==============================================================================
+# config.mk
+# Layout flow settings of the RLM engine
+# ==============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = rlm_top
+export DESIGN_NICKNAME = rlm
+export PLATFORM        = sky130hd
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and macros
+# ------------------------------------------------------------------------------
+
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+export SDC_FILE        ?= $(PROJECT_ROOT)/build/synth/rlm_top.sdc
+export ADDITIONAL_LEFS  = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                          $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_LIBS ?= $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                          $(SRAM_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# Slow corner for setup and electrical repair, fast corner for hold
+LIB_DIR               = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Placed cell area in um2 that sizes the outline; empty takes it from the netlist
+export FLOORPLAN_CELL_AREA   ?=
+export FLOORPLAN_UTILIZATION  = 0.56
+export FLOORPLAN_ASPECT       = 1.5
+
+# Arrangement in um
+export CORE_MARGIN_MIN = 15
+export PIXEL_GAP       = 80
+export SIDE_CHANNEL    = 10
+export WIDE_CHANNEL    = 30
+export FIFO_CHANNEL    = 50
+export SRAM_TOP_PITCH  = 6.9
+export SRAM_TOP_OFFSET = 0.8
+
+# Rows kept clear of each macro, side and top. The halos are made by cutting
+# rows, so the macro placer, which only meets fixed macros, adds no blockages.
+export MACRO_ROW_HALO   = 10 5.44
+export MACRO_PLACE_HALO = 0 0
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+export PLACE_DENSITY          = 0.64
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

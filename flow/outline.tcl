@@ -1,0 +1,144 @@
+# ==============================================================================
+# outline.tcl
+# Die and core size from macro and cell area
+# ==============================================================================
+
+set db    [ord::get_db]
+set tech  [$db getTech]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Areas from the netlist
+# ------------------------------------------------------------------------------
+
+set macro_area  0.0
+set cell_area   0.0
+set scan_growth 0.0
+set bank_width  0.0
+set bank_height 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width  [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $width * $height}]
+    set bank_width  [expr {max($bank_width, $width)}]
+    set bank_height [expr {max($bank_height, $height)}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $width * $height}]
+
+  # Flops become their scan twins after the floorplan
+  if {[regsub {__(e?df)} [$master getName] {__s\1} twin_name]} {
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL"} {
+      set growth [expr {([$twin getWidth] - [$master getWidth]) * [$master getHeight]}]
+      set scan_growth [expr {$scan_growth + $growth / double($dbu * $dbu)}]
+    }
+  }
+}
+
+if {$::env(FLOORPLAN_CELL_AREA) ne ""} {
+  set placed_area $::env(FLOORPLAN_CELL_AREA)
+  set area_source "given by FLOORPLAN_CELL_AREA"
+} else {
+  set placed_area [expr {$cell_area + $scan_growth}]
+  set area_source "netlist plus scan flops"
+}
+
+# ------------------------------------------------------------------------------
+# Core size
+# ------------------------------------------------------------------------------
+
+set utilization $::env(FLOORPLAN_UTILIZATION)
+set aspect      $::env(FLOORPLAN_ASPECT)
+set core_target [expr {$macro_area + $placed_area / $utilization}]
+set height_target [expr {sqrt($core_target / $aspect)}]
+
+set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
+foreach lib [$db getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# An SRAM routes when its top edge sits just above a line of this grid.
+set top_pitch  $::env(SRAM_TOP_PITCH)
+set top_offset $::env(SRAM_TOP_OFFSET)
+proc top_error {y pitch offset} {
+  set residue [expr {$y - $pitch * floor($y / $pitch)}]
+  return [expr {abs($residue - $offset)}]
+}
+
+# Bottom margin, in whole rows, puts the top of the south row on that grid
+set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN_MIN) / $row_height)}]
+while {[top_error [expr {$margin_y + $bank_height}] $top_pitch $top_offset] > 0.2} {
+  set margin_y [expr {$margin_y + $row_height}]
+}
+
+# Row count nearest the target that does the same for the north row
+set rows [expr {round($height_target / $row_height)}]
+for {set step 0} {$step < 20} {incr step} {
+  set found ""
+  foreach candidate [list [expr {$rows + $step}] [expr {$rows - $step}]] {
+    set top [expr {$margin_y + $candidate * $row_height}]
+    if {[top_error $top $top_pitch $top_offset] <= 0.2} {
+      set found $candidate
+      break
+    }
+  }
+  if {$found ne ""} {
+    set rows $found
+    break
+  }
+}
+# Width from the area, so the aspect moves slightly instead of the utilization
+set core_height [expr {$rows * $row_height}]
+set sites       [expr {round($core_target / $core_height / $site_width)}]
+set core_width  [expr {$sites * $site_width}]
+set margin_x    [expr {$site_width * ceil($::env(CORE_MARGIN_MIN) / $site_width)}]
+
+# ------------------------------------------------------------------------------
+# Row fit
+# ------------------------------------------------------------------------------
+
+# Four banks, the pixel gap and two side channels, with the rest at the west
+# end of the row, which must be wide enough for rows with taps.
+set row_length [expr {4 * $bank_width + $::env(PIXEL_GAP) + 2 * $::env(SIDE_CHANNEL)}]
+set row_end    [expr {$core_width - $row_length}]
+set least_width [expr {$row_length + $::env(WIDE_CHANNEL)}]
+set least_area  [expr {($least_width * $least_width / $aspect - $macro_area) * $utilization}]
+
+# ------------------------------------------------------------------------------
+# Derivation
+# ------------------------------------------------------------------------------
+
+set core_area [expr {$core_width * $core_height}]
+puts "Outline derivation"
+puts [format "  macro area            %12.0f um2" $macro_area]
+puts [format "  netlist cell area     %12.0f um2" $cell_area]
+puts [format "  scan flop growth      %12.0f um2" $scan_growth]
+puts [format "  placed cell area A    %12.0f um2 (%s)" $placed_area $area_source]
+puts [format "  core target M + A/%.2f %11.0f um2" $utilization $core_target]
+puts [format "  core                  %7.2f x %7.2f um, %d rows, %d sites" \
+  $core_width $core_height $rows $sites]
+puts [format "  core area             %12.0f um2, aspect %.3f" $core_area \
+  [expr {$core_width / $core_height}]]
+puts [format "  utilization at A      %12.1f %%" \
+  [expr {100.0 * $placed_area / ($core_area - $macro_area)}]]
+puts [format "  margins x, y          %7.2f, %7.2f um" $margin_x $margin_y]
+puts [format "  row end               %12.2f um" $row_end]
+
+if {$row_end < $::env(WIDE_CHANNEL)} {
+  utl::error FLW 901 [format "The macro rows need a core %.1f um wide, for A of %.0f um2\
+    or more; this outline is %.1f um wide, so the arrangement must be revisited." \
+    $least_width $least_area $core_width]
+}
+
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y $core_x1 $core_y1]
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]]
