@@ -1,0 +1,53 @@
+# ==============================================================================
+# pnr.mk
+# Place and route with laypnr in OpenROAD-flow-scripts
+# ==============================================================================
+
+PNR_EXE      ?= /usr/local/bin/laypnr
+FLOW_HOME    ?= /opt/orfs/flow
+PNR_THREADS  ?= 4
+
+PNR_CONFIG   := $(abspath flow/config.mk)
+PNR_WORK     := $(abspath $(BUILD))/flow
+PNR_RESULTS  := $(PNR_WORK)/results/sky130hd/rlm/base
+PNR_LOGS     := $(PNR_WORK)/logs/sky130hd/rlm/base
+
+SYNTH_NETLIST ?= $(BUILD)/synth/rlm_top.v
+SYNTH_SDC     ?= $(BUILD)/synth/rlm_top.sdc
+
+# ------------------------------------------------------------------------------
+# Flow call
+# ------------------------------------------------------------------------------
+
+# The netlist and constraints are copied in by the rule below, and -o keeps
+# the flow from running its own synthesis on every call.
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) \
+  WORK_HOME=$(PNR_WORK) \
+  FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  SDC_FILE=$(abspath $(SYNTH_SDC)) \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+$(PNR_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(PNR_RESULTS)
+	cp $< $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
+	mkdir -p $(PNR_RESULTS)
+	cp $< $@
+
+PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+
+# ------------------------------------------------------------------------------
+# Database to DEF
+# ------------------------------------------------------------------------------
+
+# The open tools cannot read this database, so each stage is also written as DEF
+$(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
+	echo 'read_db $<' > $@.tcl
+	echo 'write_def $@' >> $@.tcl
+	$(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $@.tcl > $(PNR_LOGS)/$*.def.log 2>&1
+	rm -f $@.tcl
