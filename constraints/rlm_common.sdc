@@ -55,8 +55,7 @@ set_output_delay {*}$fabric_arrival -min 0.0 $ahb_outputs
 # Scan chains. Shift runs at a quarter of the functional rate, so the tester
 # side is given a quarter of the test clock at each end, which leaves more
 # than a core period for the first and last stage of every chain. In
-# operation the scan enable blocks the scan inputs and scan_out is held low,
-# so the same figures serve both modes.
+# operation the scan enable blocks the scan inputs.
 set_input_delay  {*}$core_arrival -max 10.0 [get_ports scan_in*]
 set_input_delay  {*}$core_arrival -min 0.0  [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max 10.0 [get_ports scan_out*]

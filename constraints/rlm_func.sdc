@@ -40,6 +40,10 @@ set_case_analysis 0 [get_ports scan_en]
 set fabric_clock fclk
 source [file join [file dirname [info script]] rlm_common.sdc]
 
+# The scan outputs carry the chain ends, which have no defined value in
+# operation, so they are timed in shift alone.
+set_false_path -to [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 # AHB bridge crossings
 # ----------------------------------------------------------------------------
