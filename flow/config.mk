@@ -14,13 +14,15 @@ export PLATFORM        = sky130hd
 # Netlist, constraints and macros
 # ------------------------------------------------------------------------------
 
-SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+# The SRAM timing views are synthesis's copies without the address slew limit
+SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB_DIR ?= $(PROJECT_ROOT)/build/synth/lib
 
 export SDC_FILE        ?= $(PROJECT_ROOT)/build/synth/rlm_top.sdc
 export ADDITIONAL_LEFS  = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                           $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-export ADDITIONAL_LIBS ?= $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-                          $(SRAM_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export ADDITIONAL_LIBS  = $(SRAM_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                          $(SRAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # Slow corner for setup and electrical repair, fast corner for hold
 LIB_DIR               = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -68,6 +70,7 @@ export MAX_ROUTING_LAYER     = met4
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/scan_enable.tcl
 
 export PLACE_DENSITY          = 0.64
 export GPL_TIMING_DRIVEN      = 1

@@ -22,7 +22,7 @@ LAYOUT_LEFS   = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
 # scripts changed is cleaned and run again from its start.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
 .PHONY: floorplan place
@@ -44,15 +44,18 @@ $(PLACE_STAGES:%=$(PNR_RESULTS)/%.odb) &: $(PNR_RESULTS)/2_floorplan.odb $(PLACE
 # ------------------------------------------------------------------------------
 
 LAYOUT_TOOL = LAYOUT_LEFS="$(LAYOUT_LEFS)" $(OPENROAD) -exit -no_splash
+PLACED_DEF  = $(PNR_RESULTS)/3_place.def
 
+# These read the last placement as it is and never start the flow
 .PHONY: check-layout check-layout-bad layout-picture
 
-check-layout: $(PNR_RESULTS)/3_place.def
-	LAYOUT_DEF=$< $(LAYOUT_TOOL) scripts/check_layout.tcl
+check-layout:
+	LAYOUT_DEF=$(PLACED_DEF) $(LAYOUT_TOOL) scripts/check_layout.tcl
 
 # The check must fail on a pixel input moved to the west edge
-check-layout-bad: $(PNR_RESULTS)/3_place.def
-	LAYOUT_DEF=$< LAYOUT_BAD_DEF=$(LAYOUT_DIR)/pin_west.def \
+check-layout-bad:
+	mkdir -p $(LAYOUT_DIR)
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_BAD_DEF=$(LAYOUT_DIR)/pin_west.def \
 	  $(LAYOUT_TOOL) tests/cases/layout_pin_west.tcl
 	if LAYOUT_DEF=$(LAYOUT_DIR)/pin_west.def $(LAYOUT_TOOL) scripts/check_layout.tcl \
 	  > $(LAYOUT_DIR)/check_layout_bad.log 2>&1; then \
@@ -60,6 +63,6 @@ check-layout-bad: $(PNR_RESULTS)/3_place.def
 	grep '^FAIL' $(LAYOUT_DIR)/check_layout_bad.log
 	grep -q '^FAIL pin side pix_in' $(LAYOUT_DIR)/check_layout_bad.log
 
-layout-picture: $(PNR_RESULTS)/3_place.def
-	LAYOUT_DEF=$< LAYOUT_PICTURE=$(LAYOUT_DIR)/rlm_placed.png QT_QPA_PLATFORM=offscreen \
+layout-picture:
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(LAYOUT_DIR)/rlm_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_TOOL) flow/picture.tcl
