@@ -15,6 +15,9 @@ rtl/common/rlm_synchronizer.sv
 rtl/common/rlm_reset_synchronizer.sv
 rtl/common/rlm_pixel_pipe.sv
 rtl/common/rlm_ahb_bridge.sv
+rtl/common/rlm_register_file.sv
+rtl/common/rlm_element_loader.sv
+rtl/common/rlm_row_sequencer.sv
 rtl/common/rlm_control.sv
 rtl/common/rlm_row_writer.sv
 rtl/common/rlm_row_banks.sv
