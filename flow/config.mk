@@ -35,8 +35,11 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Placed cell area in um2 that sizes the outline; empty takes it from the netlist
-export FLOORPLAN_CELL_AREA   ?=
+# Placed cell area in um2 that sizes the outline. Empty takes the netlist and
+# scan flop area times the growth through placement and repair that the
+# trial placement measured.
+export FLOORPLAN_CELL_AREA     ?=
+export FLOORPLAN_PLACED_GROWTH  = 1.29
 export FLOORPLAN_UTILIZATION  = 0.56
 export FLOORPLAN_ASPECT       = 1.5
 
@@ -53,6 +56,10 @@ export SRAM_TOP_OFFSET = 0.8
 # rows, so the macro placer, which only meets fixed macros, adds no blockages.
 export MACRO_ROW_HALO   = 10 5.44
 export MACRO_PLACE_HALO = 0 0
+
+# Highest placement density in percent in the row ends and pixel gaps
+export ROW_END_DENSITY   = 10
+export PIXEL_GAP_DENSITY = 20
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
@@ -71,6 +78,7 @@ export MAX_ROUTING_LAYER     = met4
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/scan_enable.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
 
 export PLACE_DENSITY          = 0.64
 export GPL_TIMING_DRIVEN      = 1

@@ -22,7 +22,7 @@ LAYOUT_LEFS   = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
 # scripts changed is cleaned and run again from its start.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
 .PHONY: floorplan place

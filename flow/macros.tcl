@@ -31,7 +31,7 @@ proc macros_of {block master_name unit} {
     if {![string match "${unit}*" [$inst getName]]} {
       continue
     }
-    regexp {g_bank\[([0-9]+)\]} [$inst getName] -> index
+    regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index
     if {![info exists index]} {
       set index 0
     }
@@ -60,7 +60,16 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set store_width  [expr {[[$store getMaster] getWidth] / double($dbu)}]
 set store_height [expr {[[$store getMaster] getHeight] / double($dbu)}]
 
-# Shift that brings a top edge just above a line of the SRAM grid
+# Shifts that bring a top edge just above a line of the SRAM grid, upwards,
+# downwards or the nearer of the two
+proc shift_up {y pitch offset} {
+  set residue [expr {$y - $pitch * floor($y / $pitch)}]
+  return [expr {fmod($offset - $residue + $pitch, $pitch)}]
+}
+proc shift_down {y pitch offset} {
+  set residue [expr {$y - $pitch * floor($y / $pitch)}]
+  return [expr {fmod($residue - $offset + $pitch, $pitch)}]
+}
 proc top_shift {top pitch offset} {
   set residue [expr {$top - $pitch * floor($top / $pitch)}]
   set shift   [expr {$offset - $residue}]
@@ -90,8 +99,9 @@ set row_x2  [expr {$row_x1 + $bank_width + $gap}]
 set row_x3  [expr {$row_x2 + $bank_width + $side}]
 set row_xs  [list $row_x0 $row_x1 $row_x2 $row_x3]
 
-set north_y [expr {$core_y1 - $bank_height}]
-set south_y $core_y0
+# The rows stand off the core edge by less than a row to meet the SRAM grid
+set north_y [expr {$core_y1 - $bank_height - [shift_down $core_y1 $top_pitch $top_offset]}]
+set south_y [expr {$core_y0 + [shift_up [expr {$core_y0 + $bank_height}] $top_pitch $top_offset]}]
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $row_xs $column]
   place [lindex $row_banks $column] $x $north_y R0
@@ -102,8 +112,8 @@ for {set column 0} {$column < 4} {incr column} {
 # Band
 # ------------------------------------------------------------------------------
 
-set band_y0 [expr {$core_y0 + $bank_height}]
-set band_y1 [expr {$core_y1 - $bank_height}]
+set band_y0 [expr {$south_y + $bank_height}]
+set band_y1 [expr {$north_y}]
 
 # B8 and the element store stack beside the control strip with their port-0
 # edges facing each other across the middle strip.
@@ -166,6 +176,24 @@ foreach left $macros {
     $blockage setSoft
     incr mouths
   }
+}
+
+# ------------------------------------------------------------------------------
+# Row ends and pixel gaps
+# ------------------------------------------------------------------------------
+
+# The row ends hold only the port-1 ties and the gaps the pixel stages, which
+# fill about a sixth of a gap. Partial blockages keep the other logic in the
+# band, where the plan's densities count on it.
+proc partial {block dbu x0 y0 x1 y1 percent} {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $percent
+}
+set gap_x0 [expr {$row_x1 + $bank_width}]
+foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
+  partial $block $dbu $core_x0 $y0 $row_x0 $y1 $::env(ROW_END_DENSITY)
+  partial $block $dbu $gap_x0 $y0 $row_x2 $y1 $::env(PIXEL_GAP_DENSITY)
 }
 
 # ------------------------------------------------------------------------------

@@ -39,12 +39,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Placement adds port buffers, repair buffers and upsized cells on top of the
+# netlist, by the growth that the trial placement measured.
+set growth $::env(FLOORPLAN_PLACED_GROWTH)
 if {$::env(FLOORPLAN_CELL_AREA) ne ""} {
   set placed_area $::env(FLOORPLAN_CELL_AREA)
   set area_source "given by FLOORPLAN_CELL_AREA"
 } else {
-  set placed_area [expr {$cell_area + $scan_growth}]
-  set area_source "netlist plus scan flops"
+  set placed_area [expr {($cell_area + $scan_growth) * $growth}]
+  set area_source "netlist and scan flops times $growth"
 }
 
 # ------------------------------------------------------------------------------
@@ -65,27 +68,33 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# An SRAM routes when its top edge sits just above a line of this grid.
+# An SRAM routes when its top edge sits just above a line of this grid. The
+# macro rows may stand off the core edge by less than a row, which leaves no
+# row beside them, so each edge needs a shift to the grid shorter than a row.
 set top_pitch  $::env(SRAM_TOP_PITCH)
 set top_offset $::env(SRAM_TOP_OFFSET)
-proc top_error {y pitch offset} {
+proc shift_up {y pitch offset} {
   set residue [expr {$y - $pitch * floor($y / $pitch)}]
-  return [expr {abs($residue - $offset)}]
+  return [expr {fmod($offset - $residue + $pitch, $pitch)}]
+}
+proc shift_down {y pitch offset} {
+  set residue [expr {$y - $pitch * floor($y / $pitch)}]
+  return [expr {fmod($residue - $offset + $pitch, $pitch)}]
 }
 
-# Bottom margin, in whole rows, puts the top of the south row on that grid
+# Bottom margin in whole rows, since the core starts on a row
 set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN_MIN) / $row_height)}]
-while {[top_error [expr {$margin_y + $bank_height}] $top_pitch $top_offset] > 0.2} {
+while {[shift_up [expr {$margin_y + $bank_height}] $top_pitch $top_offset] >= $row_height} {
   set margin_y [expr {$margin_y + $row_height}]
 }
 
-# Row count nearest the target that does the same for the north row
+# Row count nearest the target that lets the north row meet the grid
 set rows [expr {round($height_target / $row_height)}]
-for {set step 0} {$step < 20} {incr step} {
+for {set step 0} {$step < 10} {incr step} {
   set found ""
-  foreach candidate [list [expr {$rows + $step}] [expr {$rows - $step}]] {
+  foreach candidate [list [expr {$rows - $step}] [expr {$rows + $step}]] {
     set top [expr {$margin_y + $candidate * $row_height}]
-    if {[top_error $top $top_pitch $top_offset] <= 0.2} {
+    if {[shift_down $top $top_pitch $top_offset] < $row_height} {
       set found $candidate
       break
     }
@@ -95,7 +104,7 @@ for {set step 0} {$step < 20} {incr step} {
     break
   }
 }
-# Width from the area, so the aspect moves slightly instead of the utilization
+
 set core_height [expr {$rows * $row_height}]
 set sites       [expr {round($core_target / $core_height / $site_width)}]
 set core_width  [expr {$sites * $site_width}]

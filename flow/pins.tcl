@@ -62,10 +62,12 @@ set horizontal_offset [expr {[[$tech findLayer met3] getOffsetY] / double($dbu)}
 # Pixel bus
 # ------------------------------------------------------------------------------
 
-# The gap is the widest space between the banks of the north row
+# The gap is the widest space between the banks of the north row, which
+# stands off the core edge by less than a row
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set north_row {}
 foreach box [macro_boxes $block $bank_master u_row_banks $dbu] {
-  if {abs([lindex $box 3] - $core_y1) < 0.01} {
+  if {$core_y1 - [lindex $box 3] < $row_height} {
     lappend north_row $box
   }
 }

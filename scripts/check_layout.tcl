@@ -82,15 +82,17 @@ proc floorplan {} {
     }
   }
 
+  # The macro rows are flush with the core edge, leaving less than a row
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
   set north {}
   set south {}
   set band  {}
   set fifo  {}
   foreach macro $macros {
     lassign $macro inst box
-    if {abs([lindex $box 3] - $core_y1) < 0.01} {
+    if {$core_y1 - [lindex $box 3] < $row_height} {
       lappend north $macro
-    } elseif {abs([lindex $box 1] - $core_y0) < 0.01} {
+    } elseif {[lindex $box 1] - $core_y0 < $row_height} {
       lappend south $macro
     } elseif {[string match "u_output_buffer*" [$inst getName]]} {
       lappend fifo $macro
@@ -619,7 +621,7 @@ proc chain_step {net end_name} {
       if {[[$load getMTerm] getName] eq "SCD"} {
         lappend flops $inst
         set inversions $depth
-      } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)_} [[$inst getMaster] getName] -> kind]} {
+      } elseif {[regexp {__(buf|bufbuf|clkbuf|bufinv|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_} [[$inst getMaster] getName] -> kind]} {
         set output [lindex [single_output $inst] 0]
         if {[$output getNet] ne "NULL"} {
           lappend nets [list [$output getNet] [expr {[string match *inv $kind] ? $depth + 1 : $depth}]]
@@ -715,7 +717,7 @@ proc check_scan {} {
     set largest [expr {max($largest, [llength $loads])}]
     foreach load $loads {
       set inst [$load getInst]
-      if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {__(buf|bufbuf|clkbuf|bufinv|inv|clkinv|clkinvlp)_} [[$inst getMaster] getName]]} {
         lappend nets [[lindex [single_output $inst] 0] getNet]
       }
     }
