@@ -31,13 +31,16 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(SYNTH_SDC)) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
+# With -o the flow no longer sees a new netlist, so its database goes too
 $(PNR_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(PNR_RESULTS)
 	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb $(PNR_RESULTS)/1_synth.sdc
 
 $(PNR_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
 	mkdir -p $(PNR_RESULTS)
 	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb $(PNR_RESULTS)/1_synth.sdc
 
 PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 
