@@ -8,13 +8,13 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells, macros, pins and the met5 straps: signal layers would hide the cells
+# Macros by outline and cells as a density map, no wires
 set shown {
-  {Layers/*              false}
-  {Layers/met5           true}
-  {Nets/*                false}
-  {Misc/Instances/Names  false}
-  {{Misc/Scale bar}      true}
+  {Layers/*                         false}
+  {Nets/*                           false}
+  {{Heat Maps/Placement Density}    true}
+  {Misc/Instances/Names              false}
+  {{Misc/Scale bar}                 true}
 }
 set options {}
 foreach option $shown {
