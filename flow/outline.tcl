@@ -1,6 +1,6 @@
 # ==============================================================================
 # outline.tcl
-# Die and core size from macro and cell area
+# Die and core size, and registers held through cleanup
 # ==============================================================================
 
 set db    [ord::get_db]
@@ -57,6 +57,23 @@ if {$::env(FLOORPLAN_CELL_AREA) ne ""} {
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect      $::env(FLOORPLAN_ASPECT)
 set core_target [expr {$macro_area + $placed_area / $utilization}]
+
+# Four banks, the pixel gap and two side channels make a macro row, and the
+# rest of the width is the row end at the west, which must hold tapped rows.
+set row_length  [expr {4 * $bank_width + $::env(PIXEL_GAP) + 2 * $::env(SIDE_CHANNEL)}]
+set least_width [expr {$row_length + $::env(WIDE_CHANNEL)}]
+set least_core  [expr {$least_width * $least_width / $aspect}]
+set least_area  [expr {($least_core - $macro_area) * $utilization}]
+
+# Below that area the outline is held at the least that fits, so that the
+# flow still runs, and the utilization check fails until the arrangement is
+# revisited.
+if {$core_target < $least_core} {
+  utl::warn FLW 901 [format "The macro rows need a core %.1f um wide, for A of %.0f um2\
+    or more, so the outline is held at that size and the arrangement must be revisited." \
+    $least_width $least_area]
+  set core_target [expr {$least_core * 1.002}]
+}
 set height_target [expr {sqrt($core_target / $aspect)}]
 
 set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
@@ -105,21 +122,14 @@ for {set step 0} {$step < 10} {incr step} {
   }
 }
 
+# Width from the area, so the aspect moves slightly instead of the utilization
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {round($core_target / $core_height / $site_width)}]
+set sites       [expr {max(round($core_target / $core_height / $site_width), \
+  int(ceil($least_width / $site_width)))}]
 set core_width  [expr {$sites * $site_width}]
 set margin_x    [expr {$site_width * ceil($::env(CORE_MARGIN_MIN) / $site_width)}]
 
-# ------------------------------------------------------------------------------
-# Row fit
-# ------------------------------------------------------------------------------
-
-# Four banks, the pixel gap and two side channels, with the rest at the west
-# end of the row, which must be wide enough for rows with taps.
-set row_length [expr {4 * $bank_width + $::env(PIXEL_GAP) + 2 * $::env(SIDE_CHANNEL)}]
-set row_end    [expr {$core_width - $row_length}]
-set least_width [expr {$row_length + $::env(WIDE_CHANNEL)}]
-set least_area  [expr {($least_width * $least_width / $aspect - $macro_area) * $utilization}]
+set row_end [expr {$core_width - $row_length}]
 
 # ------------------------------------------------------------------------------
 # Derivation
@@ -142,12 +152,19 @@ puts [format "  margins x, y          %7.2f, %7.2f um" $margin_x $margin_y]
 puts [format "  row end               %12.2f um" $row_end]
 
 if {$row_end < $::env(WIDE_CHANNEL)} {
-  utl::error FLW 901 [format "The macro rows need a core %.1f um wide, for A of %.0f um2\
-    or more; this outline is %.1f um wide, so the arrangement must be revisited." \
-    $least_width $least_area $core_width]
+  utl::error FLW 902 [format "The row end of %.1f um is too narrow for tapped rows." $row_end]
 }
 
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y $core_x1 $core_y1]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]]
+
+# ------------------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------------------
+
+# Synthesis keeps every register of the RTL by name, including those that
+# nothing reads yet, and sign-off pairs them with the RTL. The flow's dead
+# logic removal must leave them, so they are untouchable until the scan swap.
+set_dont_touch [all_registers]

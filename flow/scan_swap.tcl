@@ -6,6 +6,8 @@
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+unset_dont_touch [all_registers]
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   utl::error FLW 930 "The port scan_en drives no net."
