@@ -9,8 +9,9 @@ PNR_THREADS  ?= 4
 
 PNR_CONFIG   := $(abspath flow/config.mk)
 PNR_WORK     := $(abspath $(BUILD))/flow
-PNR_RESULTS  := $(PNR_WORK)/results/sky130hd/rlm/base
-PNR_LOGS     := $(PNR_WORK)/logs/sky130hd/rlm/base
+PNR_VARIANT  ?= base
+PNR_RESULTS  := $(PNR_WORK)/results/sky130hd/rlm/$(PNR_VARIANT)
+PNR_LOGS     := $(PNR_WORK)/logs/sky130hd/rlm/$(PNR_VARIANT)
 
 SYNTH_NETLIST ?= $(BUILD)/synth/rlm_top.v
 SYNTH_SDC     ?= $(BUILD)/synth/rlm_top.sdc
@@ -24,6 +25,7 @@ SYNTH_SDC     ?= $(BUILD)/synth/rlm_top.sdc
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) \
   WORK_HOME=$(PNR_WORK) \
+  FLOW_VARIANT=$(PNR_VARIANT) \
   FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(PNR_THREADS) \
