@@ -19,8 +19,93 @@ module rlm_merge_tree
   input  logic [FREE_W-1:0]             root_free
 );
 
-  assign leaf_free  = '0;
-  assign root_count = '0;
-  assign root_data  = '0;
+  // Leaves sit on the slots of a full binary tree, leaf 0 leftmost. A subtree
+  // without leaves is left out, and a node with one child passes its stream
+  // through, so LEAVES-1 merge nodes remain.
+  localparam int LEVELS = (LEAVES > 1) ? $clog2(LEAVES) : 0;
+  localparam int SLOTS  = 1 << LEVELS;
+
+  // Stream at each tree position, level 0 at the leaves
+  logic [LANE_COUNT_W-1:0]      stream_count [LEVELS+1][SLOTS];
+  logic [LANES-1:0][CAND_W-1:0] stream_data  [LEVELS+1][SLOTS];
+  logic [FREE_W-1:0]            stream_free  [LEVELS+1][SLOTS];
+
+  // --------------------------------------------------------------------------
+  // Leaves
+  // --------------------------------------------------------------------------
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_leaf
+    if (slot < LEAVES) begin : g_used
+      assign stream_count[0][slot] = LANE_COUNT_W'(leaf_valid[slot]);
+      assign stream_data[0][slot]  = {{((LANES-1)*CAND_W){1'b0}}, leaf_data[slot]};
+      assign leaf_free[slot]       = stream_free[0][slot];
+    end else begin : g_unused
+      assign stream_count[0][slot] = '0;
+      assign stream_data[0][slot]  = '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Nodes
+  // --------------------------------------------------------------------------
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    for (genvar node = 0; node < SLOTS; node++) begin : g_node
+
+      localparam int  LEFT_CHILD  = 2 * node;
+      localparam int  RIGHT_CHILD = 2 * node + 1;
+      localparam bit  IN_TREE     = node < (SLOTS >> level);
+      localparam bit  HAS_LEFT    = IN_TREE && ((LEFT_CHILD << (level - 1)) < LEAVES);
+      localparam bit  HAS_RIGHT   = IN_TREE && ((RIGHT_CHILD << (level - 1)) < LEAVES);
+
+      if (HAS_LEFT && HAS_RIGHT) begin : g_merge
+
+        rlm_merge_node u_node (
+          .clk         (clk),
+          .rst_n       (rst_n),
+          .scan_en     (scan_en),
+          .left_count  (stream_count[level-1][LEFT_CHILD]),
+          .left_data   (stream_data[level-1][LEFT_CHILD]),
+          .left_free   (stream_free[level-1][LEFT_CHILD]),
+          .right_count (stream_count[level-1][RIGHT_CHILD]),
+          .right_data  (stream_data[level-1][RIGHT_CHILD]),
+          .right_free  (stream_free[level-1][RIGHT_CHILD]),
+          .out_count   (stream_count[level][node]),
+          .out_data    (stream_data[level][node]),
+          .out_free    (stream_free[level][node])
+        );
+
+      end else if (HAS_LEFT) begin : g_pass
+
+        assign stream_count[level][node]         = stream_count[level-1][LEFT_CHILD];
+        assign stream_data[level][node]          = stream_data[level-1][LEFT_CHILD];
+        assign stream_free[level-1][LEFT_CHILD]  = stream_free[level][node];
+        assign stream_free[level-1][RIGHT_CHILD] = '0;
+
+      end else if (IN_TREE) begin : g_empty
+
+        assign stream_count[level][node]         = '0;
+        assign stream_data[level][node]          = '0;
+        assign stream_free[level-1][LEFT_CHILD]  = '0;
+        assign stream_free[level-1][RIGHT_CHILD] = '0;
+
+      end else begin : g_outside
+
+        assign stream_count[level][node] = '0;
+        assign stream_data[level][node]  = '0;
+        assign stream_free[level][node]  = '0;
+
+      end
+
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Root
+  // --------------------------------------------------------------------------
+
+  assign root_count             = stream_count[LEVELS][0];
+  assign root_data              = stream_data[LEVELS][0];
+  assign stream_free[LEVELS][0] = root_free;
 
 endmodule
