@@ -62,6 +62,27 @@ proc overlap {a b} {
   return [expr {$width * $height}]
 }
 
+proc dict_value {table key field} {
+  if {[dict exists $table $key $field]} {
+    return [dict get $table $key $field]
+  }
+  return 0.0
+}
+
+# Unit of a cell: its top instance, or the level of a merge node
+proc unit_of {name} {
+  if {[regexp {^u_merge_tree/g_level\\?\[([0-9]+)\\?\]} $name -> level]} {
+    return "u_merge_tree level $level"
+  }
+  if {[regexp {^(g_leaf)} $name]} {
+    return "g_leaf"
+  }
+  if {[regexp {^([^/]+)/} $name -> top]} {
+    return $top
+  }
+  return "top level"
+}
+
 proc is_filler {master} {
   return [regexp {tapvpwrvgnd|__fill_|__decap_|__fakediode_} [$master getName]]
 }
@@ -147,9 +168,10 @@ proc check_density {plan} {
     dict set cell_area $region 0.0
   }
 
-  # Placed cell area by the region of each cell's centre
+  # Placed cell area by the region of each cell's centre, and by unit
   set total 0.0
   set unplaced 0
+  set units [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_filler $master]} {
@@ -164,11 +186,13 @@ proc check_density {plan} {
     set total [expr {$total + $area}]
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
+    set unit [unit_of [$inst getName]]
     foreach {region limit title} $region_limits {
       foreach box [dict get $boxes $region] {
         lassign $box bx0 by0 bx1 by1
         if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
           dict set cell_area $region [expr {[dict get $cell_area $region] + $area}]
+          dict set units $unit $region [expr {[dict_value $units $unit $region] + $area}]
         }
       }
     }
@@ -186,6 +210,12 @@ proc check_density {plan} {
     fail $item "more than $utilization_range points from the target"
   } else {
     pass $item
+  }
+
+  puts [format "  %-28s %10s %10s %10s" "cell area by unit, um2" band fifo rows]
+  foreach unit [lsort [dict keys $units]] {
+    puts [format "  %-28s %10.0f %10.0f %10.0f" $unit [dict_value $units $unit band] \
+      [dict_value $units $unit fifo] [dict_value $units $unit rows]]
   }
 
   foreach {region limit title} $region_limits {
