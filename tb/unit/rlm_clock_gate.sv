@@ -1,0 +1,24 @@
+// ============================================================================
+// rlm_clock_gate.sv
+// Behavioral clock gate for RTL simulation
+// ============================================================================
+
+module rlm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latch;
+
+  // Transparent while the clock is low, as in the kit's gate cell
+  always_latch begin
+    if (!clk) begin
+      enable_latch = enable || test_enable;
+    end
+  end
+
+  assign gated_clk = clk && enable_latch;
+
+endmodule

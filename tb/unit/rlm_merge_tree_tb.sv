@@ -1,0 +1,368 @@
+// ============================================================================
+// rlm_merge_tree_tb.sv
+// Self-checking unit testbench of the merge tree
+// ============================================================================
+
+module rlm_merge_tree_tb;
+
+  import rlm_pkg::*;
+
+  localparam int                MAX_COLUMN = (1 << COLUMN_W) - 1;
+  localparam logic [CAND_W-1:0] MARKER     = {1'b1, {(CAND_W-1){1'b0}}};
+
+  // A row of 400 candidates at four a cycle loses one cycle at its end, which
+  // gives 3,960 candidates per 1000 cycles
+  localparam int SPLIT_FLOOR = 3900;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  logic                          clk = 1'b0;
+  logic                          rst_n = 1'b0;
+  logic [LEAVES-1:0]             leaf_valid;
+  logic [LEAVES-1:0][CAND_W-1:0] leaf_data;
+  logic [LEAVES-1:0][FREE_W-1:0] leaf_free;
+  logic [LANE_COUNT_W-1:0]       root_count;
+  logic [LANES-1:0][CAND_W-1:0]  root_data;
+  logic [FREE_W-1:0]             root_free;
+
+  always #5 clk = !clk;
+
+  rlm_merge_tree u_dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .leaf_valid (leaf_valid),
+    .leaf_data  (leaf_data),
+    .leaf_free  (leaf_free),
+    .root_count (root_count),
+    .root_data  (root_data),
+    .root_free  (root_free)
+  );
+
+  // --------------------------------------------------------------------------
+  // Streams
+  // --------------------------------------------------------------------------
+
+  // Queue arrays are sized to a power of two, because Verilator 5.046 loses
+  // pushes into an array of queues of another size
+  localparam int STREAMS = 1 << $clog2(LEAVES);
+
+  logic [CAND_W-1:0] row_part    [STREAMS][$];
+  logic [CAND_W-1:0] leaf_stream [STREAMS][$];
+  logic [CAND_W-1:0] expected    [$];
+
+  int     stall_percent;
+  bit     random_root_free;
+  int     errors;
+  int     case_errors;
+  longint cycle;
+  longint first_out_cycle;
+  longint last_out_cycle;
+  int     candidates_in;
+  int     candidates_out;
+  int     rows_out;
+  int     rows_queued;
+
+  function automatic logic [CAND_W-1:0] candidate(int first, int last);
+    return {1'b0, COLUMN_W'(first), COLUMN_W'(last)};
+  endfunction
+
+  function automatic int first_of(logic [CAND_W-1:0] value);
+    return int'(value[RUN_FIRST_LSB +: COLUMN_W]);
+  endfunction
+
+  function automatic string show(logic [CAND_W-1:0] value);
+    if (value[CAND_MARKER]) begin
+      return $sformatf("marker(%0h)", value);
+    end
+    return $sformatf("[%0d,%0d]", value[RUN_FIRST_LSB +: COLUMN_W], value[RUN_LAST_LSB +: COLUMN_W]);
+  endfunction
+
+  function automatic void add(int leaf, int first, int last);
+    row_part[leaf].push_back(candidate(first, last));
+  endfunction
+
+  // Close a row: every leaf ends it with a marker, and the expected stream is
+  // a stable sort of the leaf parts by first column, in leaf order
+  function automatic void end_row();
+    logic [CAND_W-1:0] merged [$];
+    int                place;
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      for (int index = 0; index < row_part[leaf].size(); index++) begin
+        place = merged.size();
+        while (place > 0 && first_of(merged[place-1]) > first_of(row_part[leaf][index])) begin
+          place--;
+        end
+        merged.insert(place, row_part[leaf][index]);
+        leaf_stream[leaf].push_back(row_part[leaf][index]);
+        candidates_in++;
+      end
+      leaf_stream[leaf].push_back(MARKER);
+      row_part[leaf].delete();
+    end
+    foreach (merged[index]) begin
+      expected.push_back(merged[index]);
+    end
+    expected.push_back(MARKER);
+    rows_queued++;
+  endfunction
+
+  function automatic bit streams_empty();
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      if (leaf_stream[leaf].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return expected.size() == 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Drive and check
+  // --------------------------------------------------------------------------
+
+  // Inputs change at the falling edge. The root lanes seen then are the ones
+  // that the receiver appends at the next rising edge.
+  always @(negedge clk) begin
+    cycle++;
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      if (rst_n && leaf_stream[leaf].size() != 0 && leaf_free[leaf] != '0
+          && $urandom_range(99) >= stall_percent) begin
+        leaf_valid[leaf] = 1'b1;
+        leaf_data[leaf]  = leaf_stream[leaf][0];
+      end else begin
+        leaf_valid[leaf] = 1'b0;
+        leaf_data[leaf]  = CAND_W'($urandom);
+      end
+    end
+    root_free = random_root_free ? FREE_W'($urandom_range(QUEUE_DEPTH)) : FREE_W'(QUEUE_DEPTH);
+
+    #1;
+    if (rst_n) begin
+      if (root_count > LANE_COUNT_W'(LANES) || FREE_W'(root_count) > root_free) begin
+        $display("ERROR: cycle %0d: root writes %0d lanes with %0d free", cycle, root_count, root_free);
+        case_errors++;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < int'(root_count)) begin
+          if (expected.size() == 0) begin
+            $display("ERROR: cycle %0d: unexpected %s in lane %0d", cycle, show(root_data[lane]), lane);
+            case_errors++;
+          end else begin
+            if (root_data[lane] !== expected[0]) begin
+              if (case_errors < 10) begin
+                $display("ERROR: cycle %0d: lane %0d gives %s, expected %s", cycle, lane,
+                       show(root_data[lane]), show(expected[0]));
+              end
+              case_errors++;
+            end
+            if (expected[0][CAND_MARKER]) begin
+              rows_out++;
+            end else begin
+              candidates_out++;
+            end
+            void'(expected.pop_front());
+          end
+          if (first_out_cycle < 0) begin
+            first_out_cycle = cycle;
+          end
+          last_out_cycle = cycle;
+        end
+      end
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        if (leaf_valid[leaf]) begin
+          void'(leaf_stream[leaf].pop_front());
+        end
+      end
+    end
+  end
+
+  // Run the queued rows until the root has given them all
+  task automatic run_case(string name, int stall, bit random_free, int min_per_kcycle);
+    longint start;
+    longint limit;
+    int     per_kcycle;
+    int     queued_candidates;
+    stall_percent     = stall;
+    random_root_free  = random_free;
+    case_errors       = 0;
+    candidates_out    = 0;
+    rows_out          = 0;
+    first_out_cycle   = -1;
+    last_out_cycle    = -1;
+    queued_candidates = candidates_in;
+    start             = cycle;
+    limit             = 200 + 20 * (longint'(candidates_in) + LEAVES * longint'(rows_queued));
+
+    while (!streams_empty() && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+
+    if (!streams_empty()) begin
+      $display("ERROR: %s: %0d entries still expected after %0d cycles", name, expected.size(), cycle - start);
+      case_errors++;
+    end
+    if (rows_out != rows_queued) begin
+      $display("ERROR: %s: %0d markers out for %0d rows", name, rows_out, rows_queued);
+      case_errors++;
+    end
+
+    per_kcycle = 0;
+    if (last_out_cycle >= first_out_cycle && first_out_cycle >= 0) begin
+      per_kcycle = int'((longint'(candidates_out) * 1000) / (last_out_cycle - first_out_cycle + 1));
+    end
+    if (per_kcycle < min_per_kcycle) begin
+      $display("ERROR: %s: %0d candidates per 1000 cycles, below %0d", name, per_kcycle, min_per_kcycle);
+      case_errors++;
+    end
+
+    while (name.len() < 14) begin
+      name = {name, " "};
+    end
+    $display("%s %s  rows %5d  candidates %6d  cycles %6d  candidates per 1000 cycles %5d",
+             name, case_errors == 0 ? "pass" : "FAIL", rows_queued, queued_candidates,
+             last_out_cycle - first_out_cycle + 1, per_kcycle);
+    errors        += case_errors;
+    candidates_in  = 0;
+    rows_queued    = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+
+  // Random rows, first columns drawn from [0, span]
+  task automatic queue_random_rows(int rows, int max_per_leaf, int span);
+    int count;
+    int first;
+    int last;
+    for (int row = 0; row < rows; row++) begin
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        count = $urandom_range(max_per_leaf);
+        first = 0;
+        for (int index = 0; index < count; index++) begin
+          first = first + $urandom_range(span / (count + 1));
+          last  = first + $urandom_range(span / 4);
+          add(leaf, first, (last > MAX_COLUMN) ? MAX_COLUMN : last);
+        end
+      end
+      end_row();
+    end
+  endtask
+
+  // An 8x1 vertical element over runs [100,300] and [500,700]. With spread
+  // set, last columns differ by leaf to show the order of equal starts.
+  task automatic queue_equal_starts(int rows, int used_leaves, int spread);
+    for (int row = 0; row < rows; row++) begin
+      for (int leaf = 0; leaf < used_leaves && leaf < LEAVES; leaf++) begin
+        add(leaf, 100, 300 + spread * leaf);
+        add(leaf, 500, 700 + spread * leaf);
+      end
+      end_row();
+    end
+  endtask
+
+  // Widening clipped at column 0 gives runs of one leaf with equal starts
+  task automatic queue_clipped(int rows);
+    for (int row = 0; row < rows; row++) begin
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        for (int index = 0; index <= int'($urandom_range(3)); index++) begin
+          add(leaf, 0, 10 * index + leaf);
+        end
+        if ($urandom_range(1) == 1) begin
+          add(leaf, 40 + leaf, 90);
+        end
+      end
+      end_row();
+    end
+  endtask
+
+  // Candidates in column order, every share-th one to the right half of the
+  // tree and the rest to the left half, round robin over each half's leaves
+  task automatic queue_split(int rows, int per_row, int share);
+    int half;
+    int left_next;
+    int right_next;
+    int first;
+    half = (LEAVES + 1) / 2;
+    for (int row = 0; row < rows; row++) begin
+      left_next  = 0;
+      right_next = 0;
+      first      = 0;
+      for (int index = 0; index < per_row; index++) begin
+        first = first + $urandom_range(2);
+        if (index % share == share - 1) begin
+          add(half + right_next, first, first + 3);
+          right_next = (right_next + 1) % (LEAVES - half);
+        end else begin
+          add(left_next, first, first + 3);
+          left_next = (left_next + 1) % half;
+        end
+      end
+      end_row();
+    end
+  endtask
+
+  // Rows of at most a few candidates, many of them empty
+  task automatic queue_short_rows(int rows);
+    for (int row = 0; row < rows; row++) begin
+      if ($urandom_range(2) != 0) begin
+        for (int leaf = 0; leaf < LEAVES; leaf++) begin
+          if ($urandom_range(9) == 0) begin
+            add(leaf, $urandom_range(30), 40);
+          end
+        end
+      end
+      end_row();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    leaf_valid    = '0;
+    leaf_data     = '0;
+    root_free     = '0;
+    errors        = 0;
+    cycle         = 0;
+    candidates_in = 0;
+    rows_queued   = 0;
+
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+
+    queue_equal_starts(20, LEAVES, 1);
+    run_case("equal_starts", 0, 1'b0, 0);
+    queue_equal_starts(20, 8, 0);
+    run_case("equal_8x1", 30, 1'b1, 0);
+    queue_clipped(40);
+    run_case("clipped", 20, 1'b1, 0);
+    queue_split(8, 400, 5);
+    run_case("split_4_1", 0, 1'b0, SPLIT_FLOOR);
+    queue_split(8, 400, 4);
+    run_case("split_3_1", 0, 1'b0, SPLIT_FLOOR);
+    queue_split(8, 400, 2);
+    run_case("split_1_1", 0, 1'b0, SPLIT_FLOOR);
+    queue_short_rows(400);
+    run_case("short_rows", 0, 1'b0, 0);
+    queue_short_rows(200);
+    run_case("short_stalls", 40, 1'b1, 0);
+    queue_random_rows(200, 6, 60);
+    run_case("random_ties", 30, 1'b1, 0);
+    queue_random_rows(200, 8, MAX_COLUMN);
+    run_case("random_wide", 10, 1'b1, 0);
+    queue_random_rows(100, 12, 400);
+    run_case("random_full", 0, 1'b0, 0);
+
+    if (errors != 0) begin
+      $fatal(1, "rlm_merge_tree_tb: FAIL, %0d errors", errors);
+    end
+    $display("rlm_merge_tree_tb: PASS");
+    $finish;
+  end
+
+endmodule
