@@ -23,6 +23,7 @@ rtl/common/rlm_row_writer.sv
 rtl/common/rlm_row_banks.sv
 rtl/common/rlm_read_crossbar.sv
 rtl/common/rlm_leaf.sv
+rtl/common/rlm_merge_node.sv
 rtl/common/rlm_merge_tree.sv
 rtl/common/rlm_coalescer.sv
 rtl/common/rlm_output_buffer.sv
