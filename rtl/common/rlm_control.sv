@@ -63,6 +63,7 @@ module rlm_control
   logic [OFFSET_W-1:0]   cfg_origin;
   logic [3:0]            cfg_slot;
   logic                  loading;
+  logic                  load_active;
   logic                  err_element;
   logic                  frame_retire;
 
@@ -180,6 +181,7 @@ module rlm_control
     .store_addr        (loader_addr),
     .store_data        (store_data),
     .loading           (loading),
+    .load_active       (load_active),
     .err_element       (err_element),
     .load_valid        (load_valid),
     .load_enable       (load_enable),
@@ -207,6 +209,7 @@ module rlm_control
     .frame_start_ok    (frame_start_ok),
     .frame_retire      (frame_retire),
     .loading           (loading),
+    .load_active       (load_active),
     .frame_erode       (frame_erode),
     .frame_last_column (frame_last_column),
     .frame_height_m1   (frame_height_m1),

@@ -23,6 +23,7 @@ module rlm_element_loader
   input  logic [31:0]               store_data,
 
   output logic                      loading,
+  output logic                      load_active,
   output logic                      err_element,
 
   output logic [LEAVES-1:0]         load_valid,
@@ -158,6 +159,7 @@ module rlm_element_loader
                            || (disable_step && 32'(count) <= leaf);
   end
 
+  assign load_active      = disable_step || data_valid;
   assign load_enable      = data_valid && !offset_outside;
   assign load_offset      = frame_erode ? frame_height_m1 - segment_offset : segment_offset;
   assign load_left        = frame_erode ? segment_right : segment_left;

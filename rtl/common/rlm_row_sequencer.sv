@@ -14,6 +14,7 @@ module rlm_row_sequencer
   output logic                              frame_start_ok,
   output logic                              frame_retire,
   input  logic                              loading,
+  input  logic                              load_active,
   input  logic                              frame_erode,
   input  logic [COLUMN_W-1:0]               frame_last_column,
   input  logic [OFFSET_W-1:0]               frame_height_m1,
@@ -78,6 +79,7 @@ module rlm_row_sequencer
   logic                       release_now;
 
   logic                       input_open;
+  logic                       row_taken;
   logic                       input_end;
   logic                       row_to_new;
   logic                       row_to_pending;
@@ -146,7 +148,7 @@ module rlm_row_sequencer
       write_bank <= bank_set_t'(1);
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (row_written && write_bank[bank]) begin
+        if (row_taken && write_bank[bank]) begin
           bank_full[bank]  <= 1'b1;
           bank_dense[bank] <= row_dense;
           bank_count[bank] <= row_count;
@@ -155,7 +157,7 @@ module rlm_row_sequencer
         end
       end
 
-      if (row_written) begin
+      if (row_taken) begin
         write_bank <= rotate_banks(write_bank, 1);
       end
     end
@@ -168,14 +170,16 @@ module rlm_row_sequencer
   // Input frame
   // --------------------------------------------------------------------------
 
-  // A resync that cuts an open frame ends it after its last complete row.
-  // A row in the cycle of a first beat belongs to the new frame only when the
-  // previous frame has already ended.
-  assign input_end      = (row_written && row_frame_end) || (discard_done && input_open);
-  assign row_to_new     = row_written && frame_start && !input_open;
-  assign row_to_pending = row_written && pending_valid;
+  // A resync that cuts an open frame ends it after its last complete row. A
+  // row reported after that belongs to no frame and is dropped, and the next
+  // row takes its bank again. A row in the cycle of a first beat belongs to
+  // the new frame only when the previous frame has already ended.
+  assign row_taken      = row_written && (input_open || frame_start);
+  assign input_end      = (row_taken && row_frame_end) || (discard_done && input_open);
+  assign row_to_new     = row_taken && frame_start && !input_open;
+  assign row_to_pending = row_taken && pending_valid;
   assign end_to_pending = input_end && pending_valid;
-  assign row_to_output  = row_written && !pending_valid && !row_to_new;
+  assign row_to_output  = row_taken && !pending_valid && !row_to_new;
   assign end_to_output  = input_end && !pending_valid && !row_to_new;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,7 +207,7 @@ module rlm_row_sequencer
         pending_valid <= 1'b1;
         pending_ended <= row_to_new && row_frame_end;
         pending_rows  <= PENDING_ROWS_W'(row_to_new);
-        pending_base  <= (row_written && input_open) ? rotate_banks(write_bank, 1) : write_bank;
+        pending_base  <= (row_taken && input_open) ? rotate_banks(write_bank, 1) : write_bank;
       end else begin
         if ((issue && promote) || empty_frame) begin
           pending_valid <= 1'b0;
@@ -256,8 +260,11 @@ module rlm_row_sequencer
   assign last_check   = current_lag + $signed(LAG_W'(current_origin));
   assign last_row     = current_ended && (last_check <= 1);
 
+  // A leaf may drop ready after a load while its data is still in flight,
+  // so no row is started in a cycle that loads a leaf. Otherwise the leaves
+  // stay ready from this decision to the row start one cycle later.
   assign issue = (out_valid || promote) && !empty_frame && row_complete
-              && all_ready && desc_space && !row_start;
+              && all_ready && desc_space && !row_start && !load_active;
 
   assign frame_retire = empty_frame;
 
