@@ -36,6 +36,7 @@ module rlm_control_tb;
   localparam int WRITER_BEATS = 2;
   localparam int WRITER_CUT   = 3;
   localparam int WRITER_DONE  = 4;
+  localparam int WRITER_STALE = 5;
 
   // --------------------------------------------------------------------------
   // Clock and reset
@@ -194,6 +195,7 @@ module rlm_control_tb;
   int count_retired       = 0;
   int count_both_events   = 0;
   int count_first_row_end = 0;
+  int count_stale_rows    = 0;
   int count_desc_full     = 0;
   int count_bank_stall    = 0;
   int count_dense_rows    = 0;
@@ -368,6 +370,7 @@ module rlm_control_tb;
   int   delayed_frame = 0;
   logic delayed_last = 1'b0;
   int   row_bank     = 0;
+  logic stale_row    = 1'b0;
 
   function automatic logic writer_can_start();
     return writer_phase == WRITER_FRAME && writer_frame < frame_count
@@ -481,7 +484,26 @@ module rlm_control_tb;
             discard_done_model = 1'b1;
             frame_closed[writer_frame] = 1'b1;
             writer_frame++;
-            writer_phase = (writer_frame == frame_count) ? WRITER_DONE : WRITER_FRAME;
+            if ($urandom_range(1) == 0) begin
+              writer_phase = WRITER_STALE;
+            end else begin
+              writer_phase = (writer_frame == frame_count) ? WRITER_DONE : WRITER_FRAME;
+            end
+          end
+        end
+
+        // A row that was still in the writer when the resync cut its frame
+        // is reported after the cut and must be dropped
+        WRITER_STALE: begin
+          if (!row_written && bank_free) begin
+            count_stale_rows++;
+            stale_row     = 1'b1;
+            row_written   = 1'b1;
+            row_count     = RUN_COUNT_W'($urandom_range(MAX_RUNS));
+            row_dense     = 1'($urandom);
+            row_frame_end = 1'($urandom);
+            bank_row[int'(bank_id)] = -1;
+            writer_phase  = (writer_frame == frame_count) ? WRITER_DONE : WRITER_FRAME;
           end
         end
 
@@ -496,9 +518,10 @@ module rlm_control_tb;
         end
       end
 
-      if (row_written) begin
+      if (row_written && !stale_row) begin
         rows_written++;
       end
+      stale_row = 1'b0;
     end
   end
 
@@ -515,6 +538,9 @@ module rlm_control_tb;
   logic                leaf_enable       [LEAVES];
   int                  leaf_offset       [LEAVES];
   int                  leaf_busy         [LEAVES];
+  int                  leaf_tail         [LEAVES];
+  logic                leaf_linger       [LEAVES];
+  logic                leaf_next_loaded  [LEAVES];
   int                  leaf_bank         [LEAVES];
   int                  output_frame = -1;
   int                  output_row   = 0;
@@ -638,6 +664,9 @@ module rlm_control_tb;
   initial begin
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       leaf_busy[leaf]        = 0;
+      leaf_tail[leaf]        = 0;
+      leaf_linger[leaf]      = 1'b0;
+      leaf_next_loaded[leaf] = 1'b0;
       leaf_bank[leaf]        = -1;
       leaf_next_enable[leaf] = 1'b0;
       leaf_enable[leaf]      = 1'b0;
@@ -645,13 +674,26 @@ module rlm_control_tb;
     forever begin
       @(posedge clk);
       #2;
+      // Ready rises in the cycle of the last read, which the bank still
+      // takes at the end of that cycle. Data in flight behind a loaded next
+      // segment set holds ready low.
       for (int leaf = 0; leaf < LEAVES; leaf++) begin
         if (leaf_busy[leaf] > 0) begin
-          leaf_ready[leaf] = 1'b0;
+          leaf_ready[leaf]  = 1'b0;
+          leaf_linger[leaf] = 1'b1;
           leaf_busy[leaf]--;
         end else begin
-          leaf_ready[leaf] = 1'b1;
-          leaf_bank[leaf]  = -1;
+          if (leaf_linger[leaf]) begin
+            leaf_linger[leaf] = 1'b0;
+          end else begin
+            leaf_bank[leaf] = -1;
+          end
+          if (leaf_tail[leaf] > 0) begin
+            leaf_ready[leaf] = !leaf_next_loaded[leaf];
+            leaf_tail[leaf]--;
+          end else begin
+            leaf_ready[leaf] = 1'b1;
+          end
         end
       end
 
@@ -662,8 +704,12 @@ module rlm_control_tb;
         rows_issued++;
         check_row();
         for (int leaf = 0; leaf < LEAVES; leaf++) begin
+          if (row_new_frame) begin
+            leaf_next_loaded[leaf] = 1'b0;
+          end
           if (leaf_enable[leaf] && row_present[leaf_offset[leaf]]) begin
             leaf_busy[leaf] = ($urandom_range(15) == 0) ? 20 + $urandom_range(20) : 1 + $urandom_range(8);
+            leaf_tail[leaf] = $urandom_range(6);
             leaf_bank[leaf] = (int'(row_base_bank) - leaf_offset[leaf] + BANKS) % BANKS;
           end else begin
             leaf_busy[leaf] = $urandom_range(1);
@@ -675,6 +721,7 @@ module rlm_control_tb;
       for (int leaf = 0; leaf < LEAVES; leaf++) begin
         if (load_valid[leaf]) begin
           count_loads++;
+          leaf_next_loaded[leaf] = 1'b1;
           leaf_next_enable[leaf] = load_enable;
           leaf_next_offset[leaf] = int'(load_offset);
           leaf_next_left[leaf]   = int'(load_left);
@@ -1087,7 +1134,7 @@ module rlm_control_tb;
     $display("waited element store writes %0d, same-cycle writes %0d", count_waited_access, count_same_cycle);
     $display("frame start with the previous frame's last row end %0d, with its own first row end %0d",
              count_both_events, count_first_row_end);
-    $display("cut frames ending one row late %0d", count_overshoot);
+    $display("cut frames ending one row late %0d, rows reported after a cut %0d", count_overshoot, count_stale_rows);
     $display("descriptor queue full %0d cycles, writer bank stalls %0d cycles, dense rows %0d",
              count_desc_full, count_bank_stall, count_dense_rows);
     for (int height = 1; height <= MAX_HEIGHT; height++) begin
