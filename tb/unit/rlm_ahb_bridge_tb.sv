@@ -130,6 +130,8 @@ module rlm_ahb_bridge_tb;
   int count_reset_error  = 0;
   int count_first_after  = 0;
   int count_late_execute = 0;
+  int okay_cycles_min    = 1000;
+  int okay_cycles_sum    = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -381,10 +383,16 @@ module rlm_ahb_bridge_tb;
             fail($sformatf("transfer %0d ended OKAY after an error", dp_id));
           end else if (!dp_write && ahb_rdata != result_rdata[dp_id]) begin
             fail($sformatf("transfer %0d read %h, expected %h", dp_id, ahb_rdata, result_rdata[dp_id]));
-          end else if (dp_write) begin
-            count_okay_write++;
           end else begin
-            count_okay_read++;
+            okay_cycles_sum += dp_cycles;
+            if (dp_cycles < okay_cycles_min) begin
+              okay_cycles_min = dp_cycles;
+            end
+            if (dp_write) begin
+              count_okay_write++;
+            end else begin
+              count_okay_read++;
+            end
           end
         end
       end
@@ -554,6 +562,8 @@ module rlm_ahb_bridge_tb;
     $display("fclk period %.3f ns", 2.0 * fclk_half);
     $display("OKAY reads %0d, OKAY writes %0d, ERROR from the register side %0d",
              count_okay_read, count_okay_write, count_error_access);
+    $display("OKAY data phase %0d fclk cycles at least, %.1f on average",
+             okay_cycles_min, real'(okay_cycles_sum) / real'(count_okay_read + count_okay_write));
     $display("unsupported %0d, IDLE or BUSY %0d", count_unsupported, count_idle);
     $display("fabric resets %0d, core resets %0d, ERROR near a core reset %0d",
              count_fabric_reset, count_core_reset, count_reset_error);
