@@ -3,7 +3,8 @@
 # Port budgets, resets and derates of both modes
 # ============================================================================
 
-# The mode file sets fabric_clock and creates the clocks before this file.
+# The mode file sets fabric_clock and creates the clocks before this file,
+# and constrains the scan ports after it.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -51,15 +52,6 @@ set_input_delay  {*}$fabric_arrival -max 9.0 $ahb_inputs
 set_input_delay  {*}$fabric_arrival -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric_arrival -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric_arrival -min 0.0 $ahb_outputs
-
-# Scan chains. Shift runs at a quarter of the functional rate, so the tester
-# side is given a quarter of the test clock at each end, which leaves more
-# than a core period for the first and last stage of every chain. In
-# operation the scan enable blocks the scan inputs.
-set_input_delay  {*}$core_arrival -max 10.0 [get_ports scan_in*]
-set_input_delay  {*}$core_arrival -min 0.0  [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0.0  [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Resets

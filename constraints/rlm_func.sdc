@@ -40,9 +40,17 @@ set_case_analysis 0 [get_ports scan_en]
 set fabric_clock fclk
 source [file join [file dirname [info script]] rlm_common.sdc]
 
-# The scan outputs carry the chain ends, which have no defined value in
-# operation, so they are timed in shift alone.
-set_false_path -to [get_ports scan_out*]
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The scan enable blocks the scan inputs in operation, and the scan outputs
+# carry chain ends that have no defined value there. Nothing outside waits
+# on them, so they only have to settle within the period.
+set_input_delay  {*}$core_arrival -max 10.0 [get_ports scan_in*]
+set_input_delay  {*}$core_arrival -min 0.0  [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 0.0  [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0.0  [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # AHB bridge crossings
