@@ -57,9 +57,11 @@ export SRAM_TOP_OFFSET = 0.8
 export MACRO_ROW_HALO   = 10 5.44
 export MACRO_PLACE_HALO = 0 0
 
-# Highest placement density in percent in the row ends and pixel gaps
-export ROW_END_DENSITY   = 10
-export PIXEL_GAP_DENSITY = 20
+# Placement density in percent aimed at in the row ends, the pixel gaps and
+# the FIFO strips with the middle channel
+export ROW_END_DENSITY    = 8
+export PIXEL_GAP_DENSITY  = 13
+export FIFO_STRIP_DENSITY = 50
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
@@ -77,9 +79,14 @@ export MAX_ROUTING_LAYER     = met4
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL                = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
 
 export PLACE_DENSITY          = 0.64
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

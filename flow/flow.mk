@@ -25,11 +25,15 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macr
 PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
-.PHONY: floorplan place
+.PHONY: floorplan place congestion
 
 floorplan: $(PNR_RESULTS)/2_floorplan.def
 
 place: $(PLACE_STAGES:%=$(PNR_RESULTS)/%.def)
+
+# Global route of the placement, to judge the floorplan by its overflow
+congestion: $(PNR_RESULTS)/3_place.congestion.log
+	sed -n '/Final congestion report/,/Total wirelength/p' $<
 
 $(PNR_RESULTS)/2_floorplan.odb: $(PNR_INPUTS) $(FLOORPLAN_SCRIPTS)
 	$(PNR_FLOW) clean_floorplan

@@ -184,17 +184,21 @@ foreach left $macros {
 
 # The row ends hold only the port-1 ties and the gaps the pixel stages, which
 # fill about a sixth of a gap. Partial blockages keep the other logic in the
-# band, where the plan's densities count on it.
-proc partial {block dbu x0 y0 x1 y1 percent} {
+# band, and hold the FIFO strips a little under their planned density, since
+# the placer would otherwise fill them as far as the band.
+# The placer fills a partial blockage to its share of the target density, so
+# the share is the wanted density over the target.
+proc partial {block dbu x0 y0 x1 y1 density} {
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setMaxDensity $percent
+  $blockage setMaxDensity [expr {min(100.0, $density / $::env(PLACE_DENSITY))}]
 }
 set gap_x0 [expr {$row_x1 + $bank_width}]
 foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
   partial $block $dbu $core_x0 $y0 $row_x0 $y1 $::env(ROW_END_DENSITY)
   partial $block $dbu $gap_x0 $y0 $row_x2 $y1 $::env(PIXEL_GAP_DENSITY)
 }
+partial $block $dbu $fifo_west $band_y0 $core_x1 $band_y1 $::env(FIFO_STRIP_DENSITY)
 
 # ------------------------------------------------------------------------------
 # Report

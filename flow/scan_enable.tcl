@@ -9,26 +9,46 @@ set dbu   [$block getDbUnitsPerMicron]
 set fanout 32
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 
-# The tree starts behind the port buffer when there is one
-set root [[$block findBTerm scan_en] getNet]
-set loads {}
-foreach iterm [$root getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads $iterm
-  }
-}
-if {[llength $loads] == 1} {
-  set port_buffer [[lindex $loads 0] getInst]
-  foreach iterm [$port_buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set root [$iterm getNet]
-    }
-  }
-  set loads {}
-  foreach iterm [$root getITerms] {
+# Sinks of the enable, found through the buffers that synthesis put on it,
+# which are taken out so that one tree drives every sink
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+      lappend pins $iterm
     }
+  }
+  return $pins
+}
+
+proc collect_sinks {net} {
+  set sinks {}
+  foreach pin [input_pins $net] {
+    set inst [$pin getInst]
+    if {[regexp {__(buf|clkbuf|bufbuf)_} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm X] getNet]
+      lappend ::scan_enable_buffers [list $inst $next]
+      if {$next ne "NULL"} {
+        set sinks [concat $sinks [collect_sinks $next]]
+      }
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+set root [[$block findBTerm scan_en] getNet]
+set ::scan_enable_buffers {}
+set loads [collect_sinks $root]
+foreach pin $loads {
+  $pin disconnect
+}
+foreach item $::scan_enable_buffers {
+  lassign $item inst net
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
   }
 }
 
@@ -98,4 +118,15 @@ foreach pin $loads {
   }
 }
 
-puts "Scan enable tree: $inserted buffers in $level levels, [llength $loads] loads on the root net"
+# Placement removes and rebuilds buffers for timing, which would turn the
+# tree into long chains, so the tree is kept as built. Its buffers drive at
+# most the fanout each, and the enable is constant in both signed-off modes.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_tree_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+    set_dont_touch [[[$inst findITerm X] getNet] getName]
+  }
+}
+
+puts "Scan enable tree: [llength $::scan_enable_buffers] buffers taken out, $inserted buffers\
+  in $level levels, [llength $loads] loads on the root net"

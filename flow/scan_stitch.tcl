@@ -306,3 +306,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "  chain %2d %6d flops %10.0f um  ends on %s" $chain [llength $flops] $length \
     [[lindex $flops end] getName]]
 }
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_enable.tcl]
