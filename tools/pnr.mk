@@ -56,3 +56,12 @@ $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
 	echo 'write_def $@' >> $@.tcl
 	$(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $@.tcl > $(PNR_LOGS)/$*.def.log 2>&1
 	rm -f $@.tcl
+
+# ------------------------------------------------------------------------------
+# Global route estimate
+# ------------------------------------------------------------------------------
+
+$(PNR_RESULTS)/3_place.congestion.log: $(PNR_RESULTS)/3_place.odb flow/congestion.tcl flow/global_route.tcl
+	LAYOUT_ODB=$< LAYOUT_CONGESTION=$(PNR_RESULTS)/3_place.congestion.rpt \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) flow/congestion.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
