@@ -3,8 +3,7 @@
 # Port budgets, resets and derates of both modes
 # ============================================================================
 
-# The mode file sets fabric_clock and creates the clocks before this file,
-# and constrains the scan ports after it.
+# The mode file sets fabric_clock and creates the clocks before this file.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -52,6 +51,16 @@ set_input_delay  {*}$fabric_arrival -max 9.0 $ahb_inputs
 set_input_delay  {*}$fabric_arrival -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric_arrival -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric_arrival -min 0.0 $ahb_outputs
+
+# Scan chains. The tester side gets a quarter of the clock period at each
+# end, which leaves the first and last stage of every chain more than half
+# of it. In operation the scan enable blocks the scan inputs and the scan
+# outputs carry no defined value.
+set scan_budget [expr {[get_property [get_clocks clk] period] / 4.0}]
+set_input_delay  {*}$core_arrival -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$core_arrival -min 0.0          [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0.0          [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Resets

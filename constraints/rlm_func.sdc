@@ -30,8 +30,12 @@ set_clock_uncertainty -hold  0.05 [get_clocks fclk]
 # the core reset goes through its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
-# Functional operation: the scan enable is held low.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow reads a copy that sets scan_enable_free, so that its repair
+# also sees the shift paths and fixes their hold.
+if {![info exists scan_enable_free]} {
+  # Functional operation: the scan enable is held low.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Ports, resets and derates
@@ -39,18 +43,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 set fabric_clock fclk
 source [file join [file dirname [info script]] rlm_common.sdc]
-
-# ----------------------------------------------------------------------------
-# Scan ports
-# ----------------------------------------------------------------------------
-
-# The scan enable blocks the scan inputs in operation, and the scan outputs
-# carry chain ends that have no defined value there. Nothing outside waits
-# on them, so they only have to settle within the period.
-set_input_delay  {*}$core_arrival -max 10.0 [get_ports scan_in*]
-set_input_delay  {*}$core_arrival -min 0.0  [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 0.0  [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0.0  [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # AHB bridge crossings

@@ -32,15 +32,3 @@ set_case_analysis 1 [get_ports scan_en]
 
 set fabric_clock clk
 source [file join [file dirname [info script]] rlm_common.sdc]
-
-# ----------------------------------------------------------------------------
-# Scan ports
-# ----------------------------------------------------------------------------
-
-# Shift runs at a quarter of the functional rate, so the tester side is given
-# a quarter of the test clock at each end. That leaves more than a core
-# period for the first and last stage of every chain.
-set_input_delay  {*}$core_arrival -max 10.0 [get_ports scan_in*]
-set_input_delay  {*}$core_arrival -min 0.0  [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0.0  [get_ports scan_out*]
