@@ -66,12 +66,14 @@ $(SYNTH_DIR)/rlm_top.v: rtl/files_sky130.f $(SYNTH_RTL) $(wildcard rtl/sky130/*.
 	grep -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log || true
 	tail -n 4 $(SYNTH_DIR)/units.txt
 
-# The flow reads one self-contained file: the functional SDC with the shared
-# part inlined, since the flow copies it away from constraints/.
+# The flow reads one self-contained file, since it copies the SDC away from
+# constraints/: the functional SDC with the shared part inlined and the scan
+# enable left free, so that repair also fixes hold on the shift paths.
 $(SYNTH_DIR)/rlm_top.sdc: $(SYNTH_SDC_DEPS)
 	mkdir -p $(@D)
+	echo 'set scan_enable_free 1' > $@
 	awk '/^source .*rlm_common.sdc/ { while ((getline line < "constraints/rlm_common.sdc") > 0) print line; next } { print }' \
-	  constraints/rlm_func.sdc > $@
+	  constraints/rlm_func.sdc >> $@
 
 # ----------------------------------------------------------------------------
 # IHP SG13G2 reference
