@@ -115,14 +115,17 @@ for {set column 0} {$column < 4} {incr column} {
 set band_y0 [expr {$south_y + $bank_height}]
 set band_y1 [expr {$north_y}]
 
-# B8 and the element store stack beside the control strip with their port-0
-# edges facing each other across the middle strip.
+# The element store sits low beside the control strip, and B8 high just east
+# of it, both with port 0 towards the middle of the band. Staggered, they
+# leave the band open to traffic from the control strip at every height,
+# where a stack would squeeze it into the strips between them.
 set strip [expr {($band_y1 - $band_y0 - $bank_height - $store_height) / 3.0}]
 set store_y [expr {$band_y0 + $strip}]
 set store_y [expr {$store_y + [top_shift [expr {$store_y + $store_height}] $top_pitch $top_offset]}]
+set b8_x [expr {$row_x0 + $store_width + $side}]
 set b8_y [expr {$band_y1 - $strip - $bank_height}]
 set b8_y [expr {$b8_y + [top_shift [expr {$b8_y + $bank_height}] $top_pitch $top_offset]}]
-place [lindex $row_banks 8] $row_x0 $b8_y R0
+place [lindex $row_banks 8] $b8_x $b8_y R0
 place $store $row_x0 $store_y MX
 
 # Output FIFO as two pairs with their read ports facing the middle channel.
