@@ -40,8 +40,8 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # trial placement measured.
 export FLOORPLAN_CELL_AREA     ?=
 export FLOORPLAN_PLACED_GROWTH  = 1.32
-export FLOORPLAN_UTILIZATION  = 0.56
-export FLOORPLAN_ASPECT       = 1.5
+export FLOORPLAN_UTILIZATION    = 0.56
+export FLOORPLAN_ASPECT         = 1.5
 
 # Arrangement in um
 export CORE_MARGIN_MIN = 15

@@ -7,7 +7,7 @@ LAYOUT_DIR   := $(abspath $(BUILD))/flow
 OPENROAD     ?= openroad
 PDK_ROOT     ?= /opt/pdk
 
-PLATFORM_LEF  = /opt/orfs/flow/platforms/sky130hd/lef
+PLATFORM_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef
 SRAM_LEF      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 LAYOUT_LEFS   = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
                 $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \

@@ -31,12 +31,10 @@ proc macros_of {block master_name unit} {
     if {![string match "${unit}*" [$inst getName]]} {
       continue
     }
-    regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index
-    if {![info exists index]} {
+    if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
       set index 0
     }
     lappend found [list $index $inst]
-    unset index
   }
   set ordered {}
   foreach pair [lsort -integer -index 0 $found] {
@@ -182,13 +180,9 @@ foreach left $macros {
 }
 
 # ------------------------------------------------------------------------------
-# Row ends and pixel gaps
+# Region densities
 # ------------------------------------------------------------------------------
 
-# The row ends hold only the port-1 ties and the gaps the pixel stages, which
-# fill about a sixth of a gap. Partial blockages keep the other logic in the
-# band, and hold the FIFO strips a little under their planned density, since
-# the placer would otherwise fill them as far as the band.
 # The placer fills a partial blockage to its share of the target density, so
 # the share is the wanted density over the target.
 proc partial {block dbu x0 y0 x1 y1 density} {
@@ -196,6 +190,11 @@ proc partial {block dbu x0 y0 x1 y1 density} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setMaxDensity [expr {min(100.0, $density / $::env(PLACE_DENSITY))}]
 }
+
+# The row ends hold only the port-1 ties and the gaps the pixel stages, which
+# fill about a sixth of a gap, so the other logic stays in the band. The FIFO
+# strips are held a little under their planned density, since the placer
+# would otherwise fill them as far as the band.
 set gap_x0 [expr {$row_x1 + $bank_width}]
 foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
   partial $block $dbu $core_x0 $y0 $row_x0 $y1 $::env(ROW_END_DENSITY)

@@ -4,7 +4,6 @@
 # ==============================================================================
 
 set db    [ord::get_db]
-set tech  [$db getTech]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -76,10 +75,10 @@ if {$core_target < $least_core} {
 }
 set height_target [expr {sqrt($core_target / $aspect)}]
 
-set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
 foreach lib [$db getLibs] {
-  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
-    set site [$lib findSite $::env(PLACE_SITE)]
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
   }
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
