@@ -13,7 +13,8 @@ RLM engine interface specification
 The RLM engine dilates or erodes binary images that arrive as lists of runs,
 one line of up to 16,384 pixels at a time, and sends the result out as run
 lists of the same form. The structuring element has up to 8 rows (height
-``h``), an origin row ``o`` and up to 16 segments. Each segment ``i`` has a
+``h``), an origin row ``o`` and up to 11 segments, one for each of the
+engine's 11 leaf streams. Each segment ``i`` has a
 row offset ``d(i)`` in 0 to ``h``-1, a left extension ``l(i)`` and a right
 extension ``r(i)``, each 0 to 16,383 pixels.
 
@@ -254,7 +255,7 @@ ERROR         1        DENSE        0            A row over 512 runs was cut
 ERROR         2        ELEMENT      0            The element had a bad field
 MODE          0        ERODE        0            1 for erosion, 0 for dilation
 LAST_COLUMN   13:0     LAST_COLUMN  16383        Line width minus one
-ELEMENT       4:0      SEGMENTS     0            Number of segments, 0 to 16
+ELEMENT       4:0      SEGMENTS     0            Number of segments, 0 to 11
 ELEMENT       10:8     HEIGHT_M1    0            Element height minus one
 ELEMENT       14:12    ORIGIN       0            Origin row
 ELEMENT       19:16    SLOT         0            Slot of the element store
@@ -277,9 +278,9 @@ and including the next beat with FRAME_END, and the following beat starts a
 frame. RESYNC reads 1 while beats are discarded and clears itself after the
 frame end.
 
-Slot ``s`` of the element store holds segments 0 to 15 at SEGMENT[16s] to
-SEGMENT[16s+15]. A frame uses the first SEGMENTS words of slot SLOT. A
-SEGMENTS value above 16 is taken as 16, an ORIGIN above HEIGHT_M1 as
+Slot ``s`` of the element store holds 16 words at SEGMENT[16s] to
+SEGMENT[16s+15], of which the engine reads the first 11 at most. A frame uses the first SEGMENTS words of slot SLOT. A
+SEGMENTS value above 11 is taken as 11, an ORIGIN above HEIGHT_M1 as
 HEIGHT_M1, and a segment whose OFFSET is above HEIGHT_M1 is not used. Each of
 these sets ERROR.ELEMENT when the frame starts.
 
@@ -323,7 +324,7 @@ therefore takes about max(``N``/min(4, ``B``), ``M``/2) cycles.
 
 The first-run latency is counted from the clock edge at which a row bank
 captures the first read address of an output row to the edge at which the
-output buffer writes the row's first run. It is at most 10 cycles at 16
+output buffer writes the row's first run. It is at most 10 cycles at 11
 leaves for a dilation row whose first two candidates in merge order belong to
 different output runs and come from leaves on different banks, with the
 engine otherwise idle.

@@ -6,7 +6,7 @@
 package rlm_pkg;
 
   // Sizing
-  localparam int LEAVES       = 16;
+  localparam int LEAVES       = 11;
   localparam int BANKS        = 9;
   localparam int BANK_W       = 4;
   localparam int COLUMN_W     = 14;
