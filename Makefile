@@ -13,3 +13,50 @@ include tools/tools.mk
 
 # Layout rules
 include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/rlm.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+SIGNOFF_CORES  ?= 8
+
+.PHONY: lock bench-signoff early-signoff signoff
+
+lock:
+	signoff validate signoff/rlm.limits.toml
+	signoff validate $(SIGNOFF_CONFIG)
+
+# Lock, design description and testbench runs on the RTL
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed layout
+early-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_RESULTS)/3_place.def \
+	  --out $(SIGNOFF_OUT)/early
+
+# ----------------------------------------------------------------------------
+# Flow gates
+# ----------------------------------------------------------------------------
+
+FLOW_REPORT := $(BUILD)/flow/reports/sky130hd/rlm/$(PNR_VARIANT)/3_detailed_place.rpt
+
+# Negative slack of the flow passes only while signoff/pending holds it open
+.PHONY: flow-slack
+flow-slack:
+	scripts/check_flow_slack.sh $(FLOW_REPORT) signoff/pending
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs, and the closing line counts the steps that passed
+CI_STEPS := lock bench-signoff synth eq-synth place check-layout check-layout-bad \
+            flow-slack early-signoff eq-flow eq-flow-bad
+
+.PHONY: ci
+ci:
+	scripts/ci.sh $(CI_STEPS)
