@@ -39,7 +39,7 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # scan flop area times the growth through placement and repair that the
 # trial placement measured.
 export FLOORPLAN_CELL_AREA     ?=
-export FLOORPLAN_PLACED_GROWTH  = 1.32
+export FLOORPLAN_PLACED_GROWTH  = 1.36
 export FLOORPLAN_UTILIZATION    = 0.56
 export FLOORPLAN_ASPECT         = 1.5
 
