@@ -58,6 +58,13 @@ set vertical_offset   [expr {[[$tech findLayer met2] getOffsetX] / double($dbu)}
 set horizontal_pitch  [expr {[[$tech findLayer met3] getPitchY] / double($dbu)}]
 set horizontal_offset [expr {[[$tech findLayer met3] getOffsetY] / double($dbu)}]
 
+# Least pin shapes of met2 and met3, each placed inside the die with one end
+# on its edge
+set vertical_size   {0.14 0.49}
+set horizontal_size {0.80 0.30}
+set vertical_inset   [expr {[lindex $vertical_size 1] / 2.0}]
+set horizontal_inset [expr {[lindex $horizontal_size 0] / 2.0}]
+
 # ------------------------------------------------------------------------------
 # Pixel bus
 # ------------------------------------------------------------------------------
@@ -90,8 +97,10 @@ set span  [expr {([llength $pixel_in] - 1) * $vertical_pitch}]
 set first [track [expr {($gap_x0 + $gap_x1 - $span) / 2.0}] $vertical_offset $vertical_pitch]
 for {set bit 0} {$bit < [llength $pixel_in]} {incr bit} {
   set x [expr {$first + $bit * $vertical_pitch}]
-  place_pin -pin_name [lindex $pixel_in $bit]  -layer met2 -location [list $x $die_y1]
-  place_pin -pin_name [lindex $pixel_out $bit] -layer met2 -location [list $x 0]
+  place_pin -pin_name [lindex $pixel_in $bit]  -layer met2 -pin_size $vertical_size \
+    -location [list $x [expr {$die_y1 - $vertical_inset}]]
+  place_pin -pin_name [lindex $pixel_out $bit] -layer met2 -pin_size $vertical_size \
+    -location [list $x $vertical_inset]
 }
 
 # ------------------------------------------------------------------------------
@@ -116,7 +125,8 @@ set west_span  [expr {([llength $west_ports] - 1) * $west_pitch}]
 set west_top   [track [expr {($core_y0 + $core_y1 + $west_span) / 2.0}] $horizontal_offset $horizontal_pitch]
 for {set i 0} {$i < [llength $west_ports]} {incr i} {
   set y [expr {$west_top - $i * $west_pitch}]
-  place_pin -pin_name [lindex $west_ports $i] -layer met3 -location [list 0 $y]
+  place_pin -pin_name [lindex $west_ports $i] -layer met3 -pin_size $horizontal_size \
+    -location [list $horizontal_inset $y]
 }
 
 # ------------------------------------------------------------------------------
@@ -138,7 +148,8 @@ set east_top   [track [expr {($channel_y0 + $channel_y1 + $east_span) / 2.0}] \
   $horizontal_offset $horizontal_pitch]
 for {set i 0} {$i < [llength $east_ports]} {incr i} {
   set y [expr {$east_top - $i * $horizontal_pitch}]
-  place_pin -pin_name [lindex $east_ports $i] -layer met3 -location [list $die_x1 $y]
+  place_pin -pin_name [lindex $east_ports $i] -layer met3 -pin_size $horizontal_size \
+    -location [list [expr {$die_x1 - $horizontal_inset}] $y]
 }
 
 # ------------------------------------------------------------------------------
