@@ -248,26 +248,31 @@ proc check_macros {plan} {
   }
   set fifo_middle [expr {$fifo_middle / max(1, [llength [dict get $plan fifo]])}]
   set band_middle [expr {($core_y0 + $core_y1) / 2.0}]
+  # Port 0 is on the south edge in R0 and MY, and on the north edge in MX and R180
+  set south_facing {R0 MY}
+  set north_facing {MX R180}
   set expected {}
   foreach macro [dict get $plan north] {
-    lappend expected [list [lindex $macro 0] R0 "north row"]
+    lappend expected [list [lindex $macro 0] $south_facing "north row"]
   }
   foreach macro [dict get $plan south] {
-    lappend expected [list [lindex $macro 0] MX "south row"]
+    lappend expected [list [lindex $macro 0] $north_facing "south row"]
   }
   foreach macro [dict get $plan fifo] {
     set centre [expr {([lindex $macro 1 1] + [lindex $macro 1 3]) / 2.0}]
-    lappend expected [list [lindex $macro 0] [expr {$centre > $fifo_middle ? "MX" : "R0"}] "FIFO"]
+    lappend expected [list [lindex $macro 0] \
+      [expr {$centre > $fifo_middle ? $north_facing : $south_facing}] "FIFO"]
   }
   foreach macro [dict get $plan band] {
     set centre [expr {([lindex $macro 1 1] + [lindex $macro 1 3]) / 2.0}]
-    lappend expected [list [lindex $macro 0] [expr {$centre > $band_middle ? "R0" : "MX"}] "band"]
+    lappend expected [list [lindex $macro 0] \
+      [expr {$centre > $band_middle ? $south_facing : $north_facing}] "band"]
   }
   set wrong {}
   foreach item $expected {
-    lassign $item inst orient place
-    if {[$inst getOrient] ne $orient} {
-      lappend wrong "[$inst getName] ($place) is [$inst getOrient], not $orient"
+    lassign $item inst orients place
+    if {[lsearch -exact $orients [$inst getOrient]] < 0} {
+      lappend wrong "[$inst getName] ($place) is [$inst getOrient], not [join $orients { or }]"
     }
   }
   set item "orientation of [llength $expected] macros"
