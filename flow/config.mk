@@ -43,6 +43,12 @@ export FLOORPLAN_PLACED_GROWTH  = 1.36
 export FLOORPLAN_UTILIZATION    = 0.56
 export FLOORPLAN_ASPECT         = 1.5
 
+# Macro arrangement, judged at global route in runs arr1 and arr2
+#   1  B8 one side channel east of the element store, port-0 controls west
+#   2  B8 centred between the element store and the pixel gap, controls
+#      east, and the west ports centred on the control strip
+export MACRO_ARRANGEMENT ?= 2
+
 # Arrangement in um
 export CORE_MARGIN_MIN = 15
 export PIXEL_GAP       = 80

@@ -113,17 +113,31 @@ for {set column 0} {$column < 4} {incr column} {
 set band_y0 [expr {$south_y + $bank_height}]
 set band_y1 [expr {$north_y}]
 
-# The element store sits low beside the control strip, and B8 high just east
-# of it, both with port 0 towards the middle of the band. Staggered, they
-# leave the band open to traffic from the control strip at every height,
-# where a stack would squeeze it into the strips between them.
+# The element store sits low at the west end, with port 0 up, beside the
+# control strip above it. B8 sits high, with port 0 down, so that the two are
+# staggered and the band stays open to traffic from the control strip at
+# every height, where a stack would squeeze it into the strips between them.
 set strip [expr {($band_y1 - $band_y0 - $bank_height - $store_height) / 3.0}]
 set store_y [expr {$band_y0 + $strip}]
 set store_y [expr {$store_y + [top_shift [expr {$store_y + $store_height}] $top_pitch $top_offset]}]
-set b8_x [expr {$row_x0 + $store_width + $side}]
 set b8_y [expr {$band_y1 - $strip - $bank_height}]
 set b8_y [expr {$b8_y + [top_shift [expr {$b8_y + $bank_height}] $top_pitch $top_offset]}]
-place [lindex $row_banks 8] $b8_x $b8_y R0
+
+# Arrangement 1 turns the port-0 controls of B8 west and puts it one side
+# channel east of the element store. Their corners then pinch the way out of
+# the control strip, and the crossbar, which drives those controls, is drawn
+# into the pinch. Arrangement 2 turns the controls east, towards the
+# crossbar, and centres B8 between the element store and the pixel gap.
+set arrangement $::env(MACRO_ARRANGEMENT)
+if {$arrangement == 1} {
+  set b8_x      [expr {$row_x0 + $store_width + $side}]
+  set b8_orient R0
+} else {
+  set pixel_x0  [expr {$row_x1 + $bank_width}]
+  set b8_x      [expr {($row_x0 + $store_width + $pixel_x0 - $bank_width) / 2.0}]
+  set b8_orient MY
+}
+place [lindex $row_banks 8] $b8_x $b8_y $b8_orient
 place $store $row_x0 $store_y MX
 
 # Output FIFO as two pairs with their read ports facing the middle channel.

@@ -11,6 +11,7 @@ set die     [$block getDieArea]
 set die_x1  [expr {[$die xMax] / double($dbu)}]
 set die_y1  [expr {[$die yMax] / double($dbu)}]
 set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
@@ -53,6 +54,7 @@ proc macro_boxes {block master_name unit dbu} {
 }
 
 set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
+set store_master sky130_sram_1kbyte_1rw1r_32x256_8
 set vertical_pitch    [expr {[[$tech findLayer met2] getPitchX] / double($dbu)}]
 set vertical_offset   [expr {[[$tech findLayer met2] getOffsetX] / double($dbu)}]
 set horizontal_pitch  [expr {[[$tech findLayer met3] getPitchY] / double($dbu)}]
@@ -108,7 +110,7 @@ for {set bit 0} {$bit < [llength $pixel_in]} {incr bit} {
 # ------------------------------------------------------------------------------
 
 # North to south: scan inputs, bus, clocks and resets, test, run input,
-# scan outputs, centred on the band
+# scan outputs
 set west_ports [concat \
   [ports_of $block scan_in] \
   [ports_of $block ahb_sel] [ports_of $block ahb_addr] [ports_of $block ahb_trans] \
@@ -120,9 +122,40 @@ set west_ports [concat \
   rin_valid rin_ready [ports_of $block rin_data] \
   [ports_of $block scan_out]]
 
+# Arrangement 1 centres the ports on the core. Arrangement 2 centres them on
+# the longest stretch of the band's west end that no macro faces, which is
+# where the control strip sits, so that no port wire has to run round the
+# element store.
+set west_centre [expr {($core_y0 + $core_y1) / 2.0}]
+if {$::env(MACRO_ARRANGEMENT) == 2} {
+  set band_y0 $core_y0
+  set band_y1 $core_y1
+  set west_macros {}
+  foreach box [concat [macro_boxes $block $bank_master u_row_banks $dbu] \
+                 [macro_boxes $block $store_master u_control $dbu]] {
+    lassign $box x0 y0 x1 y1
+    if {$core_y1 - $y1 < $row_height} {
+      set band_y1 [expr {min($band_y1, $y0)}]
+    } elseif {$y0 - $core_y0 < $row_height} {
+      set band_y0 [expr {max($band_y0, $y1)}]
+    } elseif {$x0 - $core_x0 < 2 * $::env(WIDE_CHANNEL)} {
+      lappend west_macros $box
+    }
+  }
+  set free_y0   $band_y0
+  set longest   0.0
+  foreach box [concat [lsort -real -index 1 $west_macros] [list [list 0 $band_y1 0 $band_y1]]] {
+    if {[lindex $box 1] - $free_y0 > $longest} {
+      set longest [expr {[lindex $box 1] - $free_y0}]
+      set west_centre [expr {($free_y0 + [lindex $box 1]) / 2.0}]
+    }
+    set free_y0 [expr {max($free_y0, [lindex $box 3])}]
+  }
+}
+
 set west_pitch [expr {4 * $horizontal_pitch}]
 set west_span  [expr {([llength $west_ports] - 1) * $west_pitch}]
-set west_top   [track [expr {($core_y0 + $core_y1 + $west_span) / 2.0}] $horizontal_offset $horizontal_pitch]
+set west_top   [track [expr {$west_centre + $west_span / 2.0}] $horizontal_offset $horizontal_pitch]
 for {set i 0} {$i < [llength $west_ports]} {incr i} {
   set y [expr {$west_top - $i * $west_pitch}]
   place_pin -pin_name [lindex $west_ports $i] -layer met3 -pin_size $horizontal_size \
