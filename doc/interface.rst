@@ -127,6 +127,10 @@ with FRAME_END, or after the beats that RESYNC discards. Clearing CTRL.ENABLE
 in the middle of a frame only pauses it, and the frame goes on when ENABLE is
 set again. The height ``H`` of a frame is its number of rows, at most 65,535.
 
+``rin_ready`` is low in the cycle after a beat with FRAME_END is accepted,
+unless that beat was discarded. The first beat of the next frame is therefore
+accepted two cycles after the last beat of the previous frame at the earliest.
+
 3.2 Output word
 ---------------
 
@@ -134,7 +138,8 @@ set again. The height ``H`` of a frame is its number of rows, at most 65,535.
 before word 1 (bits 63:32) in the stream. Each output row is sent as its runs
 in increasing column order. The last word of a row has ROW_END set. When the
 row has runs, this is the word of its last run. When it has none, it is a
-word with ROW_END set and VALID clear. The output word is laid out as follows.
+word with ROW_END set, VALID clear and FIRST and LAST both 0. The output word
+is laid out as follows.
 
 =======  =========  ==========================================================
 Bits     Field      Meaning
@@ -149,10 +154,12 @@ Bits     Field      Meaning
 
 Output runs are maximal, so the FIRST of a run is greater than the LAST of the
 previous run of its row plus 1. Word 0 of a beat always holds a run or a row
-end. Word 1 is all zero (a pad) when no second word was ready, and a
-receiver skips words with VALID and ROW_END both clear.
+end. A beat is sent as soon as one word is waiting, without waiting for a
+second one. Word 1 is then all zero (a pad), and a receiver skips words with
+VALID and ROW_END both clear.
 
-A frame of ``H`` input rows gives exactly ``H`` output rows, in order.
+A frame of ``H`` input rows gives exactly ``H`` output rows, in order. The only
+exception is a frame that RESYNC cuts (section 5.3).
 
 4. Clocks, resets and modes
 ===========================
@@ -217,6 +224,13 @@ HPROT and HMASTLOCK are ignored. An ERROR response takes two cycles, as
 AHB-Lite requires. A read of an unmapped address, or a write to one, ends
 with ERROR. Writes to read-only fields are ignored.
 
+A transfer that crosses is answered in the core 1 ``clk`` cycle after its
+request for a register, 2 cycles for a SEGMENT write and 4 cycles for a
+SEGMENT read. A SEGMENT access that meets an element load waits longer
+(section 6). The request and the answer each pass a two-stage synchronizer,
+so an OKAY transfer takes at least 6 ``fclk`` cycles (5 wait states) at
+50 MHz. The exact number depends on the phase of the two clocks.
+
 5.2 Register map
 ----------------
 
@@ -246,9 +260,9 @@ Register      Bits     Field        Reset        Description
 ============  =======  ===========  ===========  ===============================
 CTRL          0        ENABLE       0            Opens the run input
 CTRL          1        RESYNC       0            Discard up to the next frame end
-STATUS        0        ACCEPTING    0            ``rin_ready`` may be high
-STATUS        1        DISCARDING   0            Beats are being discarded
-STATUS        2        BUSY         0            A frame is in the engine
+STATUS        0        ACCEPTING    0            Equal to CTRL.ENABLE
+STATUS        1        DISCARDING   0            Equal to CTRL.RESYNC
+STATUS        2        BUSY         0            FRAMES_IN differs from FRAMES_OUT
 STATUS        3        LOADING      0            An element is being loaded
 ERROR         0        RUN          0            A malformed run was dropped
 ERROR         1        DENSE        0            A row over 512 runs was cut
@@ -271,18 +285,42 @@ written and is not used. The counters wrap. FRAMES_OUT counts a frame when its
 last row-end word enters the output buffer, which can be before that word
 leaves on ``rout``.
 
-Setting CTRL.ENABLE opens the run input. Clearing it closes the input after
-the beat in progress, and frames in the engine still finish. When RESYNC is
-written as 1 with ENABLE, the engine accepts beats and discards them up to
-and including the next beat with FRAME_END, and the following beat starts a
-frame. RESYNC reads 1 while beats are discarded and clears itself after the
-frame end.
+Setting CTRL.ENABLE opens the run input. Clearing it holds ``rin_ready`` low
+from the cycle after the write, and the beats already accepted and the frames
+in the engine still finish. STATUS.ACCEPTING therefore shows only that the
+input is open, and ``rin_ready`` can still be low for the reasons of
+section 6.
+
+When RESYNC is written as 1 together with ENABLE, the engine accepts beats and
+discards them up to and including the next beat with FRAME_END, and the
+following beat starts a frame. RESYNC reads 1 while beats are discarded and
+clears itself after that frame end. A write of RESYNC as 0 does not cancel a
+discard, and RESYNC written as 1 without ENABLE is ignored. Clearing ENABLE
+during a discard pauses it.
+
+When RESYNC cuts a frame that has started, the beats of its incomplete row are
+dropped and the frame ends after its ``H`` complete rows. The frame end is
+known only when the discard reaches its FRAME_END beat, and output rows that
+need an input row from ``H`` on wait until then. The last output row carries
+FRAME_END as usual, with the following exceptions.
+
+* A frame with no complete row gives no output, and it is still counted in
+  FRAMES_OUT after its discard ends.
+* When output row ``H``-1 has started before the frame end is known, the
+  frame gives one extra output row, row ``H``, which carries FRAME_END. It is
+  computed like every other row, with the input rows from ``H`` on outside
+  the image. This can happen only when the origin is 0 in dilation, or
+  HEIGHT_M1 in erosion.
 
 Slot ``s`` of the element store holds 16 words at SEGMENT[16s] to
-SEGMENT[16s+15], of which the engine reads the first 11 at most. A frame uses the first SEGMENTS words of slot SLOT. A
-SEGMENTS value above 11 is taken as 11, an ORIGIN above HEIGHT_M1 as
-HEIGHT_M1, and a segment whose OFFSET is above HEIGHT_M1 is not used. Each of
-these sets ERROR.ELEMENT when the frame starts.
+SEGMENT[16s+15], of which the engine reads the first 11 at most. A frame uses
+the first SEGMENTS words of slot SLOT. A SEGMENTS value above 11 is taken as
+11, an ORIGIN above HEIGHT_M1 as HEIGHT_M1, and a segment whose OFFSET is
+above HEIGHT_M1 is not used. Each of these sets ERROR.ELEMENT. A SEGMENTS or
+ORIGIN value out of range sets it at the edge that accepts the first beat of
+the frame. OFFSET is checked during the element load, so an OFFSET out of
+range in segment ``i`` (counted from 0) sets it ``i`` + 3 cycles after that
+edge, and 13 cycles after it at most.
 
 5.4 When settings take effect
 -----------------------------
@@ -301,7 +339,10 @@ below.
 ==========================================  ===================================
 Case                                        Outcome
 ==========================================  ===================================
-SEGMENT access while an element is loaded   The access waits until the load ends
+SEGMENT access while an element is loaded   The access waits until the loader
+                                            has issued its last read, at most
+                                            11 cycles. A write then applies to
+                                            the next frame
 Settings write and first beat in one cycle  The frame uses the old settings
 Input row and a bank still read             ``rin_ready`` is low until a bank is free
 Output buffer full                          The merge stalls, no run is lost
@@ -322,9 +363,34 @@ min(4, ``B``) candidate intervals per cycle, and the output carries at most
 two runs per cycle. A row with ``N`` candidate intervals and ``M`` output runs
 therefore takes about max(``N``/min(4, ``B``), ``M``/2) cycles.
 
-The first-run latency is counted from the clock edge at which a row bank
-captures the first read address of an output row to the edge at which the
-output buffer writes the row's first run. It is at most 10 cycles at 11
-leaves for a dilation row whose first two candidates in merge order belong to
-different output runs and come from leaves on different banks, with the
-engine otherwise idle.
+The first-run latency L is counted inside the block, from the clock edge at
+which a row bank captures the first read address of an output row to the edge
+at which the output buffer writes the row's first run into its memory. L is
+at most 10 cycles at 11 leaves in the latency case. That case is a dilation
+row whose first two candidates in merge order belong to different output runs
+and come from leaves on different banks, with the engine otherwise idle and
+``rout_ready`` high.
+
+Only the ports can be observed, so the stages between the ports and the two
+ends of L are design constants. They are listed below for the latency case,
+with edges counted as rising edges of ``clk``.
+
+=====  =============================================  =============================================  ======
+Name   From                                           To                                             Cycles
+=====  =============================================  =============================================  ======
+P      Edge that accepts the last beat of the input   Edge at which a row bank captures the output   6
+       row that the output row waits for, when the    row's first read address
+       output row is row 0 of its frame
+P      The same, for any later output row             The same                                       5
+Q      Edge at which the output buffer writes the     Edge after which the run is first presented    3
+       output row's first run                         on ``rout_data`` with ``rout_valid`` high
+=====  =============================================  =============================================  ======
+
+Output row y waits for input row y + ``o`` in dilation. The port latency is
+counted from the edge that accepts the last beat of that input row to the
+edge after which the output row's first run is first presented on
+``rout_data`` with ``rout_valid`` high, and L = port latency - P - Q. With
+``rout_ready`` high the beat is transferred at the next edge, so a latency
+counted to the transfer is one cycle longer than the port latency. For
+example, a port latency of 19 cycles for output row 0 gives L = 19 - 6 - 3 =
+10.
