@@ -36,9 +36,9 @@ The data flow is drawn below.
 
 ::
 
-    rin --> row writer --> row banks (9) --> read crossbar --> leaves (16)
+    rin --> row writer --> row banks (9) --> read crossbar --> leaves (11)
                                                                     |
-    rout <-- output buffer (4 banks) <-- coalescer <-- merge tree (15 nodes)
+    rout <-- output buffer (4 banks) <-- coalescer <-- merge tree (10 nodes)
 
     ahb --> AHB bridge --> control: registers, element store, loader,
                                     bank table, row sequencer
@@ -52,81 +52,130 @@ chip sees it in the RLM engine integration notes.
 2. Units
 ========
 
-The units are listed below in data-flow order, with the cell count planned at
-16 leaves. The measured counts are filled in after the first synthesis of the
-complete RTL.
+The units are listed below in data-flow order. The planned counts were made
+for 16 leaves before any RTL existed. The synthesized counts come from
+synthesis of the complete RTL at the slow corner, at 16 leaves and at the 11
+leaves that were chosen. Clock gates, synchronizers and memory wrappers are
+counted with the unit that holds them, and the buffers that synthesis adds
+between units are listed on their own line.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 44 8 8
+   :widths: 16 20 34 10 10 10
 
    * - Unit
      - Module
      - Function
-     - Planned cells
-     - Measured cells
+     - Planned, 16 leaves
+     - Synthesized, 16 leaves
+     - Synthesized, 11 leaves
    * - Row writer
      - ``rlm_row_writer``
      - Takes beats from ``rin``, checks order and range, writes each row
        into a free bank, cuts a row at 512 runs and marks it dense
      - 1,500
-     - pending
+     - 374
+     - 378
    * - Row banks
      - ``rlm_row_banks``
      - Nine 512x32 banks with a read register beside each macro
      - 1,500
-     - pending
+     - 801
+     - 797
    * - Read crossbar
      - ``rlm_read_crossbar``
-     - Round-robin arbiter per bank, address select, registered 9-to-16 data
-       select
+     - Round-robin arbiter per bank, bank request register, registered
+       9-to-``LEAVES`` data select
      - 6,000
-     - pending
+     - 6,785
+     - 4,850
    * - Leaves
-     - ``rlm_leaf`` (LEAVES)
+     - ``rlm_leaf`` (``LEAVES``)
      - Read pointer with credits, complement in erosion, widen, clip,
        row-end marker, current and next segment
      - 14,500
-     - pending
+     - 17,168
+     - 11,847
    * - Merge tree
-     - ``rlm_merge_tree``, ``rlm_merge_node`` (LEAVES-1)
+     - ``rlm_merge_tree``, ``rlm_merge_node`` (``LEAVES``-1)
      - Sorted merge of two streams per node, four candidates per cycle
      - 51,000
-     - pending
+     - 65,525
+     - 44,094
    * - Coalescer
      - ``rlm_coalescer``
      - Descriptor FIFO, join, complement in erosion, pack up to four words
      - 3,500
-     - pending
+     - 4,967
+     - 4,970
    * - Output buffer
      - ``rlm_output_buffer``
      - 2,048-word FIFO in four banks, two words per beat, skid buffer
      - 2,000
-     - pending
+     - 2,073
+     - 2,073
    * - Registers and sequencer
      - ``rlm_ahb_bridge``, ``rlm_control``
      - AHB-Lite slave and crossing, register file, element store and loader,
-       bank table, row sequencer
+       bank table, row sequencer, core reset synchronizer, fabric clock mux
      - 4,000
-     - pending
+     - 1,867
+     - 1,798
    * - Pixel pass-through
      - ``rlm_pixel_pipe``
      - Two 160-bit register stages without reset
      - 1,000
-     - pending
+     - 320
+     - 320
+   * - Buffers between units
+     -
+     -
+     -
+     - 383
+     - 297
    * - Total
      -
      -
      - 85,000
-     - pending
+     - 100,263
+     - 71,424
 
-The number of leaves is the package parameter ``LEAVES``, and the tree has
-``LEAVES``-1 nodes. It is planned at 16 and is set after the first synthesis
-to the value that brings the placed design nearest to 85,000 cells, between 8
-and 16. The customer accepts up to 20, but more than 16 leaves adds a fifth
-tree level and breaks the latency bound of section 4, so 16 is the upper
-limit. An element has at most one segment per leaf, and logic is never added
-to reach the cell count.
+The synthesized design at 11 leaves has 619,449 um2 of standard cells. The
+merge tree is 62 % of the cells, and the leaves, the crossbar and the tree
+together are 85 %, so the cell count scales almost linearly with ``LEAVES``.
+
+The number of leaves is the package parameter ``LEAVES``. It was set after
+trial placements of the complete design to the value that brings the placed
+design nearest to 85,000 cells while the planned floorplan still fits. The
+placed cell counts of those trials are listed below.
+
+===========  ===============
+``LEAVES``   Placed cells
+===========  ===============
+8            81,405
+9            90,104
+10           98,851
+11           108,232
+12           114,760
+16           148,421
+===========  ===============
+
+At 10 leaves and fewer, the placed cell area is below what the macro rows
+need for a 56 % outline (section 9.2). The core is then held at the length of
+a macro row, and utilization falls to 53 % or less. ``LEAVES``
+is therefore 11, the count nearest 85,000 placed cells at which the planned
+arrangement fits the 56 % outline. The customer accepts 8 to 20 leaves, but
+more than 16 adds a fifth tree level and breaks the latency bound of
+section 4, so 16 remains the upper limit. An element has at most one segment
+per leaf, and logic is never added to reach the cell count.
+
+At 11 leaves the tree still has four levels. The leaves take the first 11 of
+the 16 leaf slots of a full binary tree, with leaf 0 leftmost. A subtree
+without leaves is left out, and a tree position with a single child passes
+that child's stream through by wires, without a queue. Two positions have a
+single child, leaf 10 at level 1 and the level-2 node over leaves 8 to 10 at
+level 3, so the tree has 10 merge nodes. Leaves 8 and 9 pass three merge nodes
+and leaf 10 passes two, while leaves 0 to 7 pass four.
 
 3. Internal contract
 ====================
@@ -258,12 +307,25 @@ C is the last column of the frame. The gaps of a row are the intervals before
 the first run, between runs and after the last run. In erosion the loader has
 already reflected the element, so the leaf never swaps the extensions.
 
-``leaf_ready`` is high when the leaf has no row in progress, that is when all
-its reads have returned and its marker is written. A leaf issues a read only
-when the level-1 queue has room for that read, for every read in flight and
-for every candidate that the leaf still holds. Read data therefore never
-waits in a bank's shared read register, where it would block another leaf on
-the same bank.
+``leaf_ready`` rises in the cycle after the leaf's last read is granted, or
+after the marker of a row without reads is committed, while read data may
+still be in flight. The next row can therefore start before the previous
+row's data has left the leaf. The one exception is a leaf whose next segment
+set has been loaded. It stays not ready until its reads have returned and its
+gap and marker have left, because the frame switch replaces the set that
+widens the data in flight. A load can therefore drop ``leaf_ready`` without a
+row start, and the sequencer starts no row in a cycle that loads a leaf.
+
+A leaf raises its first read request in the cycle after ``row_start``. The
+request comes one cycle later in the first row of a frame, and in a row that
+starts in the cycle after the previous row's last grant, so that the first
+data arrives after the previous row's trailing gap and marker have left the
+leaf.
+
+A leaf issues a read only when the level-1 queue has room for that read, for
+every read in flight and for every candidate that the leaf still holds. Read
+data therefore never waits in a bank's shared read register, where it would
+block another leaf on the same bank.
 
 3.6 Read crossbar
 -----------------
@@ -272,13 +334,16 @@ the same bank.
 held until granted. ``leaf_grant`` is combinational in the same cycle, and the
 read is issued at the rising edge at which request and grant are both high.
 Each bank has a round-robin arbiter among the leaves that request it. The
-crossbar may register a bank request on its way to the macro. That stage lies
-ahead of the latency count of section 4, which starts when the bank captures
-the address. The latency from grant to ``leaf_rd_valid`` is fixed and at most
-4 cycles. Data returns in issue order as a one-cycle ``leaf_rd_valid`` with
-``leaf_rd_data`` from the crossbar register at the leaf. The 9-to-16 select in
-front of that register is an AND-OR, because the crossbar is bound by up to
-1.9 mm of wire.
+granted request is registered beside its bank (the bank request register),
+so the long wire from the arbiter to the macro has a whole cycle. That stage
+lies ahead of the latency count of section 4, which starts when the bank
+captures the address. A read granted in cycle t is captured by the macro at
+the end of cycle t+1, by the read register at the end of t+2 and by the
+crossbar register at the end of t+3, so ``leaf_rd_valid`` is high in cycle
+t+4, always. Data returns in issue order as a one-cycle ``leaf_rd_valid`` with
+``leaf_rd_data`` from the crossbar register at the leaf. The bank-to-leaf
+select in front of that register is an AND-OR, because the crossbar is bound
+by up to 1.9 mm of wire.
 
 3.7 Bank table and row sequencing
 ---------------------------------
@@ -286,9 +351,16 @@ front of that register is an AND-OR, because the crossbar is bound by up to
 The bank table has an entry for each of the nine banks with its state (free
 or full), run count and dense flag. Input rows take banks in a running order
 that continues across frames, so the row with global number g is written into
-bank g mod 9. The writer is given the bank of its next row (``bank_id``) and
-holds ``rin_ready`` low until that bank is free. A written row marks its bank
-full with its run count and dense flag.
+bank g mod 9. The writer is given the bank of its next row (``bank_id``). The
+beat that opens a row waits in the writer's beat register until that bank is
+free, and ``rin_ready`` is low meanwhile. A written row marks its bank full
+with its run count and dense flag.
+
+The writer keeps a run that is cut from a dense row as the order reference
+for the next run, because the cut run is well formed. The first beat of a new
+frame waits for one cycle while the previous frame's last beat is still in
+the beat register, so that ``frame_start`` never meets that frame's
+``row_written``.
 
 The engine computes the Minkowski dilation. With element height h and origin
 o, segment offset d and output row y, the rows are used as listed below. In
@@ -317,9 +389,23 @@ condition above is met. With it the sequencer gives ``row_base_bank``, the
 bank of input row y + o' of the frame even if that row does not exist, and
 ``row_present[k]``, which is 1 when 0 <= y + o' - k < R. R is the number of
 rows of the frame written so far, and the frame height H once the frame has
-ended. A bank is released only when all leaves have finished reading it, so
-the writer never writes a bank that a read can still reach. A bank is never
-read and written in the same cycle for the same reason.
+ended. With each row start the sequencer registers the banks that the row
+reads for the last time (``release_banks``). They are freed in the first
+cycle in which every leaf is ready again and no row starts, which is at the
+earliest the cycle in which the last read reaches its bank through the bank
+request register. The writer sees the bank free one cycle later, so a write
+never meets a read of the same bank.
+
+RESYNC can cut an open input frame. The sequencer ends such a frame after
+the rows that were complete before the cut, when the writer reports the end
+of the discard (``discard_done``). A row reported after that belongs to no
+frame and is dropped, so the next row takes its bank again. A frame with no
+complete row is retired without a row start (``frame_retire``) and still
+counts in FRAMES_OUT. The last output row of a frame is normally row H-1.
+With o' = 0, row H-1 can start before the end of a cut frame is known, and
+the sequencer then issues row H as the last row, with the frame end flag, so
+that the frame still ends. Its offsets k >= 1 read rows H-k, and row H counts
+as outside the image.
 
 A frame's rows hold at most h <= 8 banks, so the writer can run up to 9 - h
 rows ahead. The next frame's rows fill the free banks while the last output
@@ -335,8 +421,14 @@ accepted (``frame_start``), and the clamps of the interface specification
 words of slot SLOT from the element store, one read per segment, and loads
 each into the next set of its leaf. Leaves beyond SEGMENTS, and segments whose
 offset is above h-1, are loaded disabled. In erosion the loader reflects each
-segment. A SEGMENT access from the bus that meets the load waits until the
-load ends.
+segment. The reads are issued in consecutive cycles from the cycle after
+``frame_start``, and each word reaches its leaf two cycles after its read,
+through the element store's read register. A segment whose offset is above
+h-1 raises ERROR.ELEMENT when its word arrives, 3 + i cycles after the first
+beat for segment i. The register file owns the store only while the loader
+issues no read, so a SEGMENT access from the bus that meets the load waits
+until the loader has issued its last read. A SEGMENT write therefore never
+changes the element of a frame that has already started.
 
 At most two frames have settings in the leaves. The output frame's settings
 are in the current sets, and one pending frame's settings are in the next
@@ -363,15 +455,21 @@ the output runs, and in erosion the output runs are their complement within
 ``frame_done`` pulses when the row-end word with FRAME_END is handed to the
 output buffer.
 
-The coalescer has an input register, written by the root, and an output
-register that holds closed runs. Complement and pack are combinational from
-the output register and drive the output buffer's write logic, which is also
+The coalescer has an input queue of 8 candidates, written by the root, and
+an output register that holds closed runs. In each cycle it takes up to four
+entries from the head of the queue and stops after a marker, so it works on
+one row per cycle. Complement and pack are combinational from the output
+register and drive the output buffer's write logic, which is also
 combinational up to the FIFO macros, so ``out_count`` and ``out_word`` are not
 registered again. The coalescer loads its output register only while
 ``out_space`` is high, which the output buffer asserts from a register when at
-least 8 words are free. In erosion one cycle can close more words than fit,
-for example four gaps and a row end, and the coalescer then stalls its input
-through its registered ``in_free``.
+least 8 words are free. In erosion a row end can give two words, a gap and
+the row-end word, so a marker in the fourth place waits for the next cycle
+and no cycle gives more than four words.
+
+The row-end word of a row without output runs has VALID clear and FIRST and
+LAST both 0. ``frame_done`` is registered, so FRAMES_OUT counts a frame in
+the cycle in which its last row-end word is written into the output buffer.
 
 3.10 Output buffer
 ------------------
@@ -382,16 +480,22 @@ words in lanes 0 to n-1 takes consecutive word numbers, so lane i goes to
 bank (write pointer + i) mod 4 and up to four words are written per cycle.
 The read side takes two words per beat from two banks into a read register
 after the macros, then a skid buffer drives ``rout_valid`` and ``rout_data``
-from registers. Word 0 of a beat is the earlier word, and word 1 is a pad of
-zeros when only one word is available. The buffer sends one beat per cycle
-while ``rout_ready`` is high and words are waiting.
+from registers. Word 0 of a beat is the earlier word. A read is issued as
+soon as one word is in the FIFO, and word 1 is then a pad of zeros. The buffer
+sends one beat per cycle while ``rout_ready`` is high and words are waiting. A
+word written at edge W is read at edge W+1, reaches the read register at
+W+2 and the output register at W+3, so an empty buffer presents a new word
+three cycles after it is written.
 
 4. Pipeline, latency and rate
 =============================
 
 The pipeline from the first read of an output row to its first output run is
 counted in the table below. Edges are rising edges of ``clk``, counted from
-the edge at which a bank captures the row's first read address.
+the edge at which a bank captures the row's first read address. The bank
+request register of the crossbar (section 3.6) lies before edge 0. Edges 4
+to 7 follow a candidate from leaves 0 to 7, which passes all four tree
+levels.
 
 ====  ========================================================================
 Edge  Stage
@@ -414,8 +518,32 @@ The bound of 10 cycles therefore holds with no spare cycle. It holds for the
 case that the interface specification states (section 7), where the first two
 candidates in merge order belong to different output runs and come from leaves
 on different banks, so that neither waits for a bank or for a later candidate.
-A fifth tree level would add an edge, which is why ``LEAVES`` stays at or
-below 16.
+A candidate from leaves 8 to 10 reaches the coalescer one or two edges
+earlier, because the pass-through positions of the tree (section 2) hold no
+queue. A fifth tree level would add an edge, which is why ``LEAVES`` stays at
+or below 16.
+
+The stages between the ports and the two ends of this count are listed below.
+Together with the count itself they make up the port latency that the
+interface specification states (section 7).
+
+=====  ======================================================================  ======
+Name   Stages                                                                  Cycles
+=====  ======================================================================  ======
+P      Beat register of the row writer, bank table and lag update, row         5
+       start register, leaf read request, bank request register. Row 0 of
+       a frame adds one cycle, in which its leaves take the new segment set
+L      Edges 0 to 10 of the table above                                        10
+Q      Read of the FIFO macro, read register, output register                  3
+=====  ======================================================================  ======
+
+Simulation of the RTL on the latency run confirms these counts. With a
+probe on the bank macro enables, the FIFO macro write enables and the
+``rin`` and ``rout`` handshakes, each of the four trials of the latency run
+gave P = 6 (output row 0), L = 10 and Q = 3, and a port latency of 19 cycles.
+Every output row in the other testbench runs that started two cycles after
+its input row was complete gave P = 5, or 6 for row 0 of a frame. L is
+therefore exactly at the bound of 10 cycles.
 
 A row bank has one read port in use, so a row whose segments read B
 different banks receives at most B candidates per cycle, and the tree passes
@@ -613,10 +741,11 @@ Core reset state     clk to fclk   Two-stage synchronizer on ``fclk``,
 ===================  ============  =======================================
 
 The fabric side samples an address phase when ``ahb_sel``, ``ahb_ready`` and
-``ahb_trans[1]`` are high. A transfer that is not a word, or one that meets
-the core in reset as the fabric side sees it, ends with a two-cycle ERROR
-without crossing. Any other transfer holds its address, write flag and write
-data (taken in the data phase) in fabric registers and raises the request.
+``ahb_trans[1]`` are high. A transfer that is not a word or not word-aligned,
+or one that meets the core in reset as the fabric side sees it, ends with a
+two-cycle ERROR without crossing. Any other transfer holds its address, write
+flag and write data (taken in the data phase) in fabric registers and raises
+the request.
 The core side sees the request rise, passes the held words to the control
 unit with one ``reg_req`` pulse, takes ``reg_rdata`` and ``reg_error`` into
 held core registers when ``reg_done`` comes, and raises the acknowledge. The
@@ -624,6 +753,12 @@ fabric side then ends the transfer with the held response and lowers the
 request, and the core side lowers the acknowledge when it sees the request
 low. ``ahb_readyout`` is low from the address phase to the end of the
 transfer.
+
+The control unit raises ``reg_done`` one cycle after ``reg_req`` for a
+register, two cycles after it for a SEGMENT write and four cycles after it
+for a SEGMENT read. A SEGMENT access that meets an element load waits up to
+11 more cycles (section 3.8). With the two synchronizers, an OKAY transfer at
+50 MHz therefore takes at least 6 ``fclk`` cycles, which is 5 wait states.
 
 The rules below keep the handshake sound through a reset of either side.
 
@@ -814,9 +949,9 @@ The design is full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The flops are swapped for scan flops after the floorplan,
 and the chains are stitched by location after a first global placement. The
 fabric-domain flops form a chain of their own, so no chain crosses from one
-clock tree to the other and no lockup latch is needed. The pixel stages join the chains. No
-chain ends on the first stage of a synchronizer. ``scan_en`` gets a buffer
-tree. The scan ports are declared in the RTL, with ``scan_out`` tied low until
+clock tree to the other and no lockup latch is needed. The pixel stages join
+the chains. No chain ends on the first stage of a synchronizer. ``scan_en``
+gets a buffer tree. The scan ports are declared in the RTL, with ``scan_out`` tied low until
 the chains are stitched. The clock gates take ``scan_en`` as their test enable,
 so every gated register shifts.
 
@@ -905,14 +1040,18 @@ cycle-identical output streams on the sustained workload.
 15. Figures to be measured
 ==========================
 
-The figures below are filled in from the runs that give them. None of them
-has been measured yet.
+The figures below are filled in from the runs that give them. Those marked
+pending have not been measured yet.
 
 =========================================  ============  =====================
 Figure                                     Value         Source
 =========================================  ============  =====================
-Cells after synthesis                      pending       Synthesis
-``LEAVES``                                 pending       Synthesis, section 2
+Cells after synthesis                      71,424        Synthesis, section 2
+``LEAVES``                                 11            Trial placements,
+                                                         section 2
+Placed cells                               108,232       Trial placement
+First-run latency L                        10            RTL simulation,
+                                                         section 4
 Placed standard-cell area A                pending       Trial placement
 Outline (die and core)                     pending       Trial placement
 Utilization                                pending       Placement
