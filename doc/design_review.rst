@@ -66,7 +66,7 @@ The serious findings are listed below.
        states (section 7), and ``LEAVES`` is at most 16.
      - latency (``first_run_latency_cycles``). Placed timing at ss of the
        crossbar stage and of the coalescer output register to the FIFO
-       macros
+       macros is open until a layout run records it
    * - R4
      - The last h-1-o output rows of a frame start after its frame-end beat.
        When the next frame's first beat loads its element, mode and width
@@ -119,7 +119,8 @@ The serious findings are listed below.
        reset is synchronized, and the synchronized core reset state starts
        as "core running" after a fabric reset.
      - fabric_reset (a write and a read in the first ``fclk`` cycle after
-       the release). Recovery and removal in sign-off timing
+       the release). Recovery and removal in sign-off timing are open until
+       a sign-off run is recorded
    * - R9
      - Every unit except the output buffer was placed west of x = 1,577 um,
        about 81,000 cells in 1.30 mm2, which is near 81 % before taps and
@@ -130,7 +131,7 @@ The serious findings are listed below.
        middle channel, and level-2 nodes move east until both regions are
        near 64 %.
      - The layout check of placed density by region, which fails above the
-       plan's figures. The global-route congestion map
+       plan's figures, and the global-route congestion map, both in run arr1
    * - R10
      - With a 150 um pixel gap a macro row needs 2,912 um, which fits the
        3:2 outline at 56 % only for a placed cell area of 0.99 mm2 or more.
@@ -138,8 +139,9 @@ The serious findings are listed below.
      - An 80 um gap, which holds 160 pins at the 0.46 um met2 pitch. A row
        then needs 2,842 um and fits from 0.84 mm2. The outline is taken from
        a trial placement, and the arrangement is revisited below 0.84 mm2.
-     - Trial placement at the outline computed from the measured cell area,
-       before the outline is fixed. The layout check of utilization
+     - Trial placements leaves8 to leaves16, which set ``LEAVES`` at the
+       outline computed from the measured cell area. The layout check of
+       utilization in run arr1
    * - R11
      - Each node writes its picks into the parent's queue, so one cycle holds
        the child's compare, pick and lane select and the parent's entry
@@ -148,7 +150,8 @@ The serious findings are listed below.
      - One-hot picks with AND-OR selects for lanes and entries, a registered
        free count, a budget of 7.7 ns at ss with OCV, and a limit on the wire
        from a node to its parent.
-     - Placed timing of the node loop at ss, with the worst path recorded
+     - Open. Placed timing of the node loop at ss, with the worst path, is
+       to be recorded as a layout run
 
 1.2 Minor findings
 ------------------
@@ -185,7 +188,7 @@ The minor findings are listed below.
        10 cycles.
      - Minor
      - ``LEAVES`` is at most 16.
-     - latency, at the ``LEAVES`` value that synthesis sets
+     - latency, at ``LEAVES`` = 11
    * - M4
      - A leaf that ran ahead could leave its data in a bank's shared read
        register and block a slower leaf on the same bank.
@@ -206,14 +209,16 @@ The minor findings are listed below.
        them.
      - Minor
      - Port 1 is tied off from cells in the band, through the side channels.
-     - Detailed routing without violations and sign-off LVS
+     - Open. Detailed routing without violations and sign-off LVS are to be
+       recorded as layout runs
    * - M7
      - The FIFO read address pins are on the east short edges, and a 30 um
        middle channel cannot hold the read registers and the output stage.
      - Minor
      - A 50 um middle channel, and side channels for the read address pins.
-     - The layout check of keep-outs and the global-route congestion map.
-       Placed timing of the ``rout`` ports
+     - The layout check of keep-outs and the global-route congestion map, in
+       run arr1. Placed timing of the ``rout`` ports is open until a layout
+       run records it
 
 2. Further cases
 ================
@@ -250,7 +255,8 @@ between the units and the reset rules, and are listed in the same form.
        slow-to-typical ratio. The falling edge of ``clk`` is timed at its
        latest allowed position, and the duty cycle limit is given to the
        chip in the integration notes.
-     - Sign-off timing at ss, setup of the read registers beside the macros
+     - Open. Sign-off timing at ss of the read registers beside the macros
+       is to be recorded as a sign-off run
    * - F3
      - After a core reset alone the source goes on sending the rest of the
        frame that the reset broke, and the engine takes it as a new frame.
@@ -266,7 +272,8 @@ between the units and the reset rules, and are listed in the same form.
      - The interface specification states that a core reset leaves the
        element store undefined and that software writes every segment in use
        again.
-     - core_reset, which scrambles the store after the reset
+     - core_reset, in which the slot used after the reset holds other words
+       beforehand and must be written again
    * - F5
      - A fabric reset meets a SEGMENT access that waits for an element load.
        The fabric side leaves reset, sees the acknowledge low and raises the
@@ -279,7 +286,8 @@ between the units and the reset rules, and are listed in the same form.
        side cannot raise the next request earlier. ``frst_n`` lasts at least
        two ``fclk`` periods, so that the acknowledge is up before the fabric
        side first samples it after the release (plan, sections 7 and 8).
-     - fabric_reset, with ``frst_n`` during a SEGMENT access that waits for
+     - fabric_reset, with ``frst_n`` in each ``fclk`` cycle of SEGMENT reads
+       and writes while frames stream. No run forces such an access to meet
        an element load
 
 3. Runs
@@ -306,5 +314,17 @@ both_resets       Both resets at their minimum lengths from a random state
 registers         Every register and field, ordering cases, RESYNC, pixel bus
 ================  ==============================================================
 
-The layout runs named above are the trial placement, the placed timing at ss,
-global routing, detailed routing and the sign-off run, each with its record.
+The layout check is a project script that is run on every placed layout.
+The layout runs named above are listed below.
+
+================  ==============================================================
+Run               Content
+================  ==============================================================
+leaves8 to        Trial placements at 8, 9, 10, 11, 12 and 16 leaves, with the
+leaves16          layout check, which set ``LEAVES``
+arr1              First macro arrangement at 11 leaves, layout check and global
+                  route
+================  ==============================================================
+
+No run yet records placed timing of the named paths, detailed routing or
+sign-off, so the rows that rest on them alone are open.
