@@ -11,10 +11,11 @@ RLM engine integration notes
 ========
 
 The RLM engine is delivered as one hard block, ``rlm_top``, laid out on
-sky130hd (sky130_fd_sc_hd). It contains about 85,000 standard cells and 14
-SRAM macros, and its outline is a rectangle 3:2 wide. Its function, ports and
-registers are specified in the RLM engine interface specification, and its
-design in the RLM engine design plan. The measured figures of section 10 are
+sky130hd (sky130_fd_sc_hd). It has 11 leaf streams, about 108,000 standard
+cells in its trial placement and 14 SRAM macros, and its outline is a
+rectangle 3:2 wide. Its function, ports and registers are specified in the
+RLM engine interface specification, and its design in the RLM engine design
+plan. The measured figures of section 10 are
 filled in when the outline is fixed and again at hand-off.
 
 2. Pins
