@@ -16,6 +16,9 @@ PNR_LOGS     := $(PNR_WORK)/logs/sky130hd/rlm/$(PNR_VARIANT)
 SYNTH_NETLIST ?= $(BUILD)/synth/rlm_top.v
 SYNTH_SDC     ?= $(BUILD)/synth/rlm_top.sdc
 
+# Seed of global placement for repeated trials, the tool's own when empty
+PLACE_SEED    ?=
+
 # ------------------------------------------------------------------------------
 # Flow call
 # ------------------------------------------------------------------------------
@@ -31,6 +34,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   SDC_FILE=$(abspath $(SYNTH_SDC)) \
+  $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)") \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # With -o the flow no longer sees a new netlist, so its database goes too
@@ -61,7 +65,7 @@ $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
 # Global route estimate
 # ------------------------------------------------------------------------------
 
-$(PNR_RESULTS)/3_place.congestion.log: $(PNR_RESULTS)/3_place.odb flow/congestion.tcl flow/global_route.tcl
-	LAYOUT_ODB=$< LAYOUT_CONGESTION=$(PNR_RESULTS)/3_place.congestion.rpt \
+$(PNR_RESULTS)/%.congestion.log: $(PNR_RESULTS)/%.odb flow/congestion.tcl flow/global_route.tcl
+	LAYOUT_ODB=$< LAYOUT_CONGESTION=$(PNR_RESULTS)/$*.congestion.rpt \
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) flow/congestion.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
