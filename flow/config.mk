@@ -92,6 +92,21 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The SRAM clock pins are held off the tree and joined to their read
+# registers after it. Timing is repaired in the same hook, once the
+# constraints have been read again with the arrivals of the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE        = $(SDC_FILE)
+
+# Hold is repaired at the fast corner with this much to spare
+export HOLD_SLACK_MARGIN = 0.15
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 

@@ -24,15 +24,22 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macr
                     flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
+CTS_SCRIPTS       = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 
-.PHONY: floorplan place congestion
+.PHONY: floorplan place congestion cts cts-congestion
 
 floorplan: $(PNR_RESULTS)/2_floorplan.def
 
 place: $(PLACE_STAGES:%=$(PNR_RESULTS)/%.def)
 
+cts: $(PNR_RESULTS)/4_cts.def
+
 # Global route of the placement, to judge the floorplan by its overflow
 congestion: $(PNR_RESULTS)/3_place.congestion.log
+	sed -n '/Final congestion report/,/Total wirelength/p' $<
+
+# The same after the clock tree and its repair
+cts-congestion: $(PNR_RESULTS)/4_cts.congestion.log
 	sed -n '/Final congestion report/,/Total wirelength/p' $<
 
 $(PNR_RESULTS)/2_floorplan.odb: $(PNR_INPUTS) $(FLOORPLAN_SCRIPTS)
@@ -42,6 +49,10 @@ $(PNR_RESULTS)/2_floorplan.odb: $(PNR_INPUTS) $(FLOORPLAN_SCRIPTS)
 $(PLACE_STAGES:%=$(PNR_RESULTS)/%.odb) &: $(PNR_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(PNR_FLOW) clean_place
 	$(PNR_FLOW) place
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(PNR_FLOW) clean_cts
+	$(PNR_FLOW) cts
 
 # ------------------------------------------------------------------------------
 # Checks and picture
