@@ -1,0 +1,127 @@
+# ==============================================================================
+# rlm.toml
+# Sign-off configuration of the RLM engine
+# ==============================================================================
+
+include = "signoff/rlm.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Row banks and output FIFO banks
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# Element store
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# Functional operation
+[[mode]]
+name = "func"
+sdc  = ["constraints/rlm_func.sdc"]
+
+# Scan shift on the single test clock
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rlm_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Ports outside the locked budgets
+# ------------------------------------------------------------------------------
+
+# Clocks and the core reset
+[[timing.port]]
+name   = "clk"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name   = "fclk"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+
+# Fabric reset, released on an fclk edge with the AHB budget
+[[timing.port]]
+name     = "frst_n"
+input_ns = [0.0, 9.0]
+driver   = "sky130_fd_sc_hd__buf_4"
+
+# Test controls, held by case analysis in both modes
+[[timing.port]]
+name   = "test_mode"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "sky130_fd_sc_hd__buf_4"
+
+# Scan chains, a quarter of the clock period outside the block
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# Functional ports in shift keep their functional budgets
+[[timing.port]]
+name      = "rin_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rout_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "pix_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# SRAM pins
+# ------------------------------------------------------------------------------
+
+# The flow reads a copy of the SRAM Liberty without this limit, and the SDC
+# holds the design to 0.5 ns
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its characterized range, which no cell of the kit can drive"
