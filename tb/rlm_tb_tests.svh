@@ -3,10 +3,11 @@
 // The bench runs
 // ============================================================================
 
-  // Input-side and output-side stage counts of interface section 7, not yet
-  // stated there, so both stay 0 and the figure includes them
-  localparam int LATENCY_INPUT_STAGES  = 0;
-  localparam int LATENCY_OUTPUT_STAGES = 0;
+  // Stage counts of interface section 7 for output row 0: P on the input
+  // side, and Q plus the transfer edge on the output side, since the bench
+  // marks the output at the transfer
+  localparam int LATENCY_INPUT_STAGES  = 6;
+  localparam int LATENCY_OUTPUT_STAGES = 4;
 
   // ==========================================================================
   // Resets and bring-up
