@@ -21,50 +21,45 @@ recorded in ``arr2.rst``.
 The runs so far are listed below in the order in which they were made. A
 commit marked "export" is that commit's RTL with ``LEAVES`` changed in the
 package of an exported copy. The trials marked "none" ran on changes of the
-flow scripts that were not committed, and ``arr2.rst`` describes each. Timing is the flow's report at the slow corner
-(ss, 1.60 V, 100 C) at the last stage reached, with ideal clocks before the
-clock tree, so there is no hold figure before it. Overflow is the total of
-the global route estimate in tracks, with the layer derating of
-``flow/global_route.tcl``, and no run has reached detailed routing, so there
-is no DRC count. Placed cells exclude taps, and utilization is the placed
-standard-cell area over the core less the macros, as
-``scripts/check_layout.tcl`` counts them.
+flow scripts that were not committed, and ``arr2.rst`` describes each.
 
-========  ==========  ===========  ======  ==========  =======  =========  ====  ========  ====  =======  =====
-Run       Date        Commit       LEAVES  Stage       WNS      TNS        Hold  Overflow  DRC   Placed   Util.
-                                                       (ns)     (ns)       (ns)  (tracks)        cells    (%)
-========  ==========  ===========  ======  ==========  =======  =========  ====  ========  ====  =======  =====
-leaves16  2026-12-23  7d52bf8      16      global      -1.67    -105.61    n/a   62,436    n/a   148,421  55.9
-                                           route
-leaves12  2026-12-24  7d52bf8      12      placement   -1.92    -47.10     n/a   not run   n/a   114,746  56.8
+Setup slack is the flow's report at the slow corner (ss, 1.60 V, 100 C)
+after detailed placement, with ideal clocks, or after the repair that
+follows the clock tree. Hold is read only after the tree, as the worst of
+both corners. Overflow is the total of the global route estimate in tracks,
+with the layer derating of ``flow/global_route.tcl``. No run has reached
+detailed routing, so there is no DRC count. Placed cells exclude taps, and
+utilization is the placed standard-cell area over the core less the macros,
+as ``scripts/check_layout.tcl`` counts them. Run arr2cts is run arr2 taken on
+through the clock tree, in the same variant.
+
+========  ==========  =======  ======  ============  ======  =========  =====  ========  ===  =======  =====
+Run       Date        Commit   LEAVES  Stage         WNS     TNS        Hold   Overflow  DRC  Placed   Util.
+                                                     (ns)    (ns)       (ns)   (tracks)       cells    (%)
+========  ==========  =======  ======  ============  ======  =========  =====  ========  ===  =======  =====
+leaves16  2026-12-23  7d52bf8  16      global route  -1.67   -105.61    n/a    62,436    n/a  148,421  55.9
+leaves12  2026-12-24  7d52bf8  12      placement     -1.92   -47.10     n/a    not run   n/a  114,746  56.8
                       export
-leaves8   2026-12-24  7d52bf8      8       placement   -0.70    -1.60      n/a   not run   n/a   81,405   44.0
+leaves8   2026-12-24  7d52bf8  8       placement     -0.70   -1.60      n/a    not run   n/a  81,405   44.0
                       export
-leaves9   2026-12-24  7d52bf8      9       placement   -0.52    -23.33     n/a   not run   n/a   90,104   48.9
+leaves9   2026-12-24  7d52bf8  9       placement     -0.52   -23.33     n/a    not run   n/a  90,104   48.9
                       export
-leaves10  2026-12-24  7d52bf8      10      placement   -1.08    -12.87     n/a   not run   n/a   98,851   53.2
+leaves10  2026-12-24  7d52bf8  10      placement     -1.08   -12.87     n/a    not run   n/a  98,851   53.2
                       export
-leaves11  2026-12-24  7d52bf8      11      placement   -3.48    -926.58    n/a   not run   n/a   108,232  57.6
+leaves11  2026-12-24  7d52bf8  11      placement     -3.48   -926.58    n/a    not run   n/a  108,232  57.6
                       export
-arr1      2026-12-24  a78ac49      11      global      -0.74    -7.87      n/a   94,801    n/a   109,713  56.5
-                                           route
-arr2a     2026-12-24  none         11      global      -8.18    -763.53    n/a   190,125   n/a   107,506  55.8
-                                           route
-arr2b     2026-12-24  none         11      global      -2.13    -200.91    n/a   95,566    n/a   109,895  56.7
-                                           route
-arr1r     2026-12-24  none         11      global      -19.36   -9,021.37  n/a   674,626   n/a   115,605  60.2
-                                           route
-arr2d     2026-12-24  none         11      global      -0.95    -34.32     n/a   81,671    n/a   108,221  55.9
-                                           route
-arr2      2026-12-24  699d31b      11      global      -2.96    -602.64    n/a   72,303    n/a   106,773  55.3
-                                           route
-arr1b     2026-12-24  699d31b      11      global      -1.75    -34.36     n/a   125,027   n/a   111,957  57.4
-                                           route
-arr2s2    2026-12-24  699d31b      11      global      -2.89    -874.11    n/a   67,455    n/a   106,688  55.4
-                                           route
-arr1s2    2026-12-24  699d31b      11      global      -0.38    -2.64      n/a   85,898    n/a   107,824  55.6
-                                           route
-========  ==========  ===========  ======  ==========  =======  =========  ====  ========  ====  =======  =====
+arr1      2026-12-24  a78ac49  11      global route  -0.74   -7.87      n/a    94,801    n/a  109,713  56.5
+arr2a     2026-12-24  none     11      global route  -8.18   -763.53    n/a    190,125   n/a  107,506  55.8
+arr2b     2026-12-24  none     11      global route  -2.13   -200.91    n/a    95,566    n/a  109,895  56.7
+arr1r     2026-12-24  none     11      global route  -19.36  -9,021.37  n/a    674,626   n/a  115,605  60.2
+arr2d     2026-12-24  none     11      global route  -0.95   -34.32     n/a    81,671    n/a  108,221  55.9
+arr2      2026-12-24  699d31b  11      global route  -2.96   -602.64    n/a    72,303    n/a  106,773  55.3
+arr1b     2026-12-24  699d31b  11      global route  -1.75   -34.36     n/a    125,027   n/a  111,957  57.4
+arr2s2    2026-12-24  699d31b  11      global route  -2.89   -874.11    n/a    67,455    n/a  106,688  55.4
+arr1s2    2026-12-24  699d31b  11      global route  -0.38   -2.64      n/a    85,898    n/a  107,824  55.6
+arr2cts   2026-12-24  f4d4f94  11      clock tree,   +0.41   0.00       +0.15  80,038    n/a  108,902  56.5
+                                       global route
+========  ==========  =======  ======  ============  ======  =========  =====  ========  ===  =======  =====
 
 2. Repeating a run
 ==================
@@ -79,7 +74,12 @@ the checkout does not reach it. For run arr2::
     make place congestion PNR_VARIANT=arr2
     make check-layout PNR_VARIANT=arr2
 
+Run arr2cts is repeated in the same way from commit f4d4f94, followed by
+``make cts cts-congestion PNR_VARIANT=arr2``. Both were repeated so from a
+clean export and gave the same overflow and wire length to the last track
+and micron, in 5.7 minutes from synthesis to the estimate after the tree.
+
 ``MACRO_ARRANGEMENT=1`` on the make command line gives the first
 arrangement, and from commit 18ed250 on ``PLACE_SEED=2`` gives the second
-placement seed.
-The placement is deterministic for one netlist, flow and seed.
+placement seed. The placement is deterministic for one netlist, flow and
+seed.

@@ -148,6 +148,7 @@ fills the strips with a level-1 node and the coalescer, spread thinly along
 strips of 101 um, and the output buffer's nets between the strips and the
 middle channel cross the FIFO block or crowd its 10 um side channel, where
 the tightest gcell now lies. No layer derating other than that of
-``flow/global_route.tcl`` was tried, and no layout was taken past global
-route here, so how much of the 15.6 % that is over capacity the detailed
-router can absorb is not known.
+``flow/global_route.tcl`` was tried, and no layout has reached detailed
+routing, so how much of the 15.6 % that is over capacity the detailed router
+can absorb is not known. Run arr2cts takes this placement through the clock
+tree.
