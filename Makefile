@@ -39,6 +39,15 @@ early-signoff:
 	  --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------
+# Documents
+# ----------------------------------------------------------------------------
+
+# The committed picture is this reduced copy of the flow's picture
+.PHONY: doc-picture
+doc-picture:
+	convert $(BUILD)/flow/rlm_placed.png -resize 640x -colors 48 doc/rlm_placed.png
+
+# ----------------------------------------------------------------------------
 # Flow gates
 # ----------------------------------------------------------------------------
 
