@@ -13,7 +13,7 @@ package rlm_model;
 
   localparam int LINE_PIXELS  = 16384;
   localparam int MAX_RUNS     = 512;
-  localparam int MAX_SEGMENTS = 11;
+  localparam int MAX_SEGMENTS = 11;  // one per leaf stream
   localparam int SLOT_WORDS   = 16;
   localparam int STORE_WORDS  = 256;
 
@@ -224,7 +224,7 @@ package rlm_model;
       end
     endfunction
 
-    // Dilation and erosion as the specification defines them, pixel by pixel
+    // Dilation and erosion pixel by pixel, each window counted from prefix sums
     function void compute();
       int         height = rows.size();
       int         width  = shape.width;
