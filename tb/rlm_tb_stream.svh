@@ -24,6 +24,7 @@
   bit        reset_seen      = 1'b0;
   bit        input_enabled   = 1'b0;
   int        core_resets     = 0;
+  longint    reset_fall_cycle = 0;
   longint    last_progress   = 0;
   bit        progress_paused = 1'b0;
   longint    mark_cycle[int];
@@ -199,25 +200,28 @@
 
   always @(posedge clk) begin
     if (reset_seen) begin
-      if (!rst_n && (rin_ready !== 1'b0 || rout_valid !== 1'b0)) begin
+      if (!rst_n && (core_resets > 1 || cycle > reset_fall_cycle + 2) && (rin_ready !== 1'b0 || rout_valid !== 1'b0)) begin
         fail($sformatf("rin_ready %b, rout_valid %b during the core reset", rin_ready, rout_valid));
       end
-      if (!input_enabled && rin_ready !== 1'b0) begin
+      if (!input_enabled && (core_resets > 1 || cycle > reset_fall_cycle + 2) && rin_ready !== 1'b0) begin
         fail("rin_ready high while CTRL.ENABLE is not set");
       end
     end
   end
 
-  // Both handshakes drop as the core reset is asserted
+  // Both handshakes drop as the core reset is asserted. From a random start
+  // the synchronized reset may already be low, so that no reset edge reaches
+  // the registers: the first reset is judged after two clock edges instead.
   always @(negedge rst_n) begin
-    reset_seen    = 1'b1;
-    input_enabled = 1'b0;
+    reset_seen       = 1'b1;
+    input_enabled    = 1'b0;
+    reset_fall_cycle = cycle;
     core_resets++;
     expected_words.delete();
     captured_words.delete();
     shadow_clear();
     #0.1;
-    if (rin_ready !== 1'b0 || rout_valid !== 1'b0) begin
+    if (core_resets > 1 && (rin_ready !== 1'b0 || rout_valid !== 1'b0)) begin
       fail($sformatf("rin_ready %b, rout_valid %b just after rst_n fell", rin_ready, rout_valid));
     end
   end
@@ -227,7 +231,6 @@
   // ==========================================================================
 
   always @(posedge clk) begin
-    if ($test$plusargs("trace") && cycle % 2000 == 0) $display("TRACE cycle %0d last %0d valid %0d ready %0d q %0d paused %0d", cycle, last_progress, rin_valid, rin_ready, source_queue.size(), progress_paused);
     if (source_queue.size() == 0 && expected_words.size() == 0) begin
       last_progress = cycle;
     end else if (!progress_paused && cycle - last_progress > progress_limit) begin

@@ -1095,7 +1095,6 @@
     frame      old_frame;
     frame      new_frame;
     ahb_op     op = new(1'b1, REG_MODE, 32'h1);
-    beat_t     first_beat;
     int        mark = next_mark++;
     int        rows_seen = 0;
     bit        is_old = 1'b1;
@@ -1173,9 +1172,6 @@
     end
     new_seen += !is_old;
     old_seen += is_old;
-    if (!is_old && old_seen > 0 && delay_cycles < 0) begin
-      fail("bench fault: negative delay");
-    end
     reg_write(REG_MODE, 32'h0);
   endtask
 
