@@ -24,7 +24,6 @@
   bit        reset_seen      = 1'b0;
   bit        input_enabled   = 1'b0;
   int        core_resets     = 0;
-  longint    reset_fall_cycle = 0;
   longint    last_progress   = 0;
   bit        progress_paused = 1'b0;
   longint    mark_cycle[int];
@@ -200,28 +199,25 @@
 
   always @(posedge clk) begin
     if (reset_seen) begin
-      if (!rst_n && (core_resets > 1 || cycle > reset_fall_cycle + 2) && (rin_ready !== 1'b0 || rout_valid !== 1'b0)) begin
+      if (!rst_n && (rin_ready !== 1'b0 || rout_valid !== 1'b0)) begin
         fail($sformatf("rin_ready %b, rout_valid %b during the core reset", rin_ready, rout_valid));
       end
-      if (!input_enabled && (core_resets > 1 || cycle > reset_fall_cycle + 2) && rin_ready !== 1'b0) begin
+      if (!input_enabled && rin_ready !== 1'b0) begin
         fail("rin_ready high while CTRL.ENABLE is not set");
       end
     end
   end
 
-  // Both handshakes drop as the core reset is asserted. From a random start
-  // the synchronized reset may already be low, so that no reset edge reaches
-  // the registers: the first reset is judged after two clock edges instead.
+  // Both handshakes drop as the core reset is asserted
   always @(negedge rst_n) begin
-    reset_seen       = 1'b1;
-    input_enabled    = 1'b0;
-    reset_fall_cycle = cycle;
+    reset_seen    = 1'b1;
+    input_enabled = 1'b0;
     core_resets++;
     expected_words.delete();
     captured_words.delete();
     shadow_clear();
     #0.1;
-    if (core_resets > 1 && (rin_ready !== 1'b0 || rout_valid !== 1'b0)) begin
+    if (rin_ready !== 1'b0 || rout_valid !== 1'b0) begin
       fail($sformatf("rin_ready %b, rout_valid %b just after rst_n fell", rin_ready, rout_valid));
     end
   end
