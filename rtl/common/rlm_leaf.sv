@@ -40,7 +40,6 @@ module rlm_leaf
   // Cycles from rd_grant to rd_valid, fixed by the read crossbar
   localparam int READ_LATENCY = 4;
   localparam int PENDING_W    = FREE_W + 1;
-  localparam int SUM_W        = COLUMN_W + 3;
 
   localparam logic [CAND_W-1:0] MARKER = {1'b1, {(CAND_W - 1){1'b0}}};
 
@@ -61,9 +60,15 @@ module rlm_leaf
   logic                current_enable;
   logic [OFFSET_W-1:0] current_offset;
   logic [COLUMN_W-1:0] current_left;
-  logic [COLUMN_W-1:0] current_right;
   logic                current_erode;
   logic [COLUMN_W-1:0] current_last_column;
+  logic [COLUMN_W-1:0] current_reach;
+  logic [COLUMN_W-1:0] current_limit;
+  logic                current_clip_all;
+  logic                current_clip_none;
+
+  logic [COLUMN_W-1:0] next_reach;
+  logic [COLUMN_W+1:0] next_limit;
 
   logic                next_loaded;
 
@@ -92,13 +97,22 @@ module rlm_leaf
     .gated_clk   (current_clk)
   );
 
+  // The end of a widened interval is end + reach, clipped to the last column
+  // when end > limit. Both terms are formed here, once a frame, because the
+  // read data has only the cycle of the level-1 queue write.
+  assign next_reach = next_right - COLUMN_W'(next_erode);
+  assign next_limit = {2'b0, next_last_column} - {2'b0, next_right} + (COLUMN_W+2)'(next_erode);
+
   always_ff @(posedge current_clk) begin
     current_enable      <= next_enable;
     current_offset      <= next_offset;
     current_left        <= next_left;
-    current_right       <= next_right;
     current_erode       <= next_erode;
     current_last_column <= next_last_column;
+    current_reach       <= next_reach;
+    current_limit       <= next_limit[COLUMN_W-1:0];
+    current_clip_all    <= next_limit[COLUMN_W+1];
+    current_clip_none   <= next_limit[COLUMN_W];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -321,15 +335,13 @@ module rlm_leaf
   logic [COLUMN_W-1:0] run_last;
   logic                row_begin;
   logic [COLUMN_W:0]   gap_start;
-  logic [COLUMN_W:0]   gap_first;
+  logic [COLUMN_W-1:0] gap_widened;
+  logic [COLUMN_W+1:0] next_gap_difference;
   logic                gap_open;
   logic                tail_open;
-  logic [COLUMN_W:0]   span_first;
   logic [COLUMN_W-1:0] span_end;
-  logic [COLUMN_W+1:0] first_difference;
-  logic [SUM_W-1:0]    erosion_step;
-  logic [SUM_W-1:0]    last_sum;
-  logic [SUM_W-1:0]    excess;
+  logic                clip;
+  logic [COLUMN_W-1:0] run_widened;
   logic [COLUMN_W-1:0] widened_first;
   logic [COLUMN_W-1:0] widened_last;
   logic                run_item;
@@ -339,25 +351,21 @@ module rlm_leaf
   assign run_last  = rd_data[RUN_LAST_LSB +: COLUMN_W];
 
   // In erosion the interval is the gap before the run, which ends one column
-  // before it. The trailing gap of a row goes through the same widening one
-  // cycle after the row's last run, when no read data can arrive.
-  assign gap_first  = row_begin ? '0 : gap_start;
-  assign gap_open   = {1'b0, run_first} > gap_first;
-  assign tail_open  = run_last < current_last_column;
-  assign span_first = hold_gap ? gap_start : current_erode ? gap_first : {1'b0, run_first};
-  assign span_end   = current_erode ? run_first : run_last;
+  // before it. Its start and widened start are registered with the previous
+  // run, and are zero at the start of a row. The trailing gap of a row goes
+  // through the same widening one cycle after the row's last run, when no
+  // read data can arrive.
+  assign gap_open  = {1'b0, run_first} > gap_start;
+  assign tail_open = run_last < current_last_column;
+  assign span_end  = current_erode ? run_first : run_last;
 
   // Widen and clip at column 0
-  assign first_difference = {1'b0, span_first} - {2'b0, current_left};
-  assign widened_first    = first_difference[COLUMN_W+1] ? '0 : first_difference[COLUMN_W-1:0];
+  assign run_widened   = (run_first < current_left) ? '0 : run_first - current_left;
+  assign widened_first = (current_erode || hold_gap) ? gap_widened : run_widened;
 
-  // Widen and clip at the last column. The clip test is a sum of its own,
-  // (end + right - erode) - (last column + 1), so that it does not wait for
-  // the widened end.
-  assign erosion_step = current_erode ? '1 : '0;
-  assign last_sum     = SUM_W'(span_end) + SUM_W'(current_right) + erosion_step;
-  assign excess       = SUM_W'(span_end) + SUM_W'(current_right) + erosion_step + ~SUM_W'(current_last_column);
-  assign widened_last = (hold_gap || !excess[SUM_W-1]) ? current_last_column : last_sum[COLUMN_W-1:0];
+  // Widen and clip at the last column
+  assign clip         = current_clip_all || (!current_clip_none && span_end > current_limit);
+  assign widened_last = (hold_gap || clip) ? current_last_column : span_end + current_reach;
 
   assign run_item  = rd_valid && (!current_erode || gap_open);
   assign candidate = {1'b0, widened_first, widened_last};
@@ -370,12 +378,17 @@ module rlm_leaf
     end
   end
 
-  // An empty row in erosion is one gap from column 0
+  // Next gap from the run's end. The cycle after a row's last run is the
+  // trailing gap's, so the start is cleared only after it.
+  assign next_gap_difference = {2'b0, run_last} + 1'b1 - {2'b0, current_left};
+
   always_ff @(posedge clk) begin
     if (rd_valid) begin
-      gap_start <= {1'b0, run_last} + 1'b1;
-    end else if (commit) begin
-      gap_start <= '0;
+      gap_start   <= {1'b0, run_last} + 1'b1;
+      gap_widened <= next_gap_difference[COLUMN_W+1] ? '0 : next_gap_difference[COLUMN_W-1:0];
+    end else if (row_begin) begin
+      gap_start   <= '0;
+      gap_widened <= '0;
     end
   end
 
@@ -409,8 +422,17 @@ module rlm_leaf
 
   assign out_data = (hold_marker && !hold_gap) ? MARKER : candidate;
 
-  // Items owed to the queue
-  logic [1:0] unused;
+  // Items owed to the queue. The net change selects one of the sums formed
+  // from the register, so no adder follows the grant, the queue's free count
+  // or the read data.
+  localparam int MOST_ADDED   = 5;
+  localparam int MOST_REMOVED = 3;
+
+  logic [1:0]           unused;
+  logic [2:0]           added;
+  logic [1:0]           removed;
+  logic                 change_hit;
+  logic [PENDING_W-1:0] pending_next;
 
   always_comb begin
     unused = '0;
@@ -419,12 +441,27 @@ module rlm_leaf
     end
   end
 
+  assign added   = grant_cost + (commit ? commit_cost : 3'd0);
+  assign removed = 2'(out_valid) + unused;
+
+  always_comb begin
+    pending_next = '0;
+    for (int change = -MOST_REMOVED; change <= MOST_ADDED; change++) begin
+      change_hit = 1'b0;
+      for (int fewer = 0; fewer <= MOST_REMOVED; fewer++) begin
+        if (change + fewer >= 0 && change + fewer <= MOST_ADDED) begin
+          change_hit |= (added == 3'(change + fewer)) && (removed == 2'(fewer));
+        end
+      end
+      pending_next |= {PENDING_W{change_hit}} & (pending + PENDING_W'(change));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= pending + PENDING_W'(grant_cost) + (commit ? PENDING_W'(commit_cost) : '0)
-                 - PENDING_W'(out_valid) - PENDING_W'(unused);
+      pending <= pending_next;
     end
   end
 
