@@ -40,13 +40,15 @@ module rlm_merge_node
     end
   endfunction
 
-  function automatic logic [QUEUE_DEPTH-1:0] rotate_up(logic [QUEUE_DEPTH-1:0] value, int amount);
-    rotate_up = (value << amount) | (value >> (QUEUE_DEPTH - amount));
-  endfunction
-
   // --------------------------------------------------------------------------
   // Child queues
   // --------------------------------------------------------------------------
+
+  // Entry 0 of a queue is its head, so the window is entries 0 to 3 straight
+  // from their registers, with no pointer select ahead of the comparators.
+  // The queue shifts by the pops, and the written lanes land behind the
+  // entries that stay.
+  localparam int CHANGE = 2 * LANES + 1;
 
   logic [SIDES-1:0][LANE_COUNT_W-1:0]      write_count;
   logic [SIDES-1:0][LANES-1:0][CAND_W-1:0] write_data;
@@ -64,98 +66,129 @@ module rlm_merge_node
 
   for (genvar side = 0; side < SIDES; side++) begin : g_queue
 
-    // Head and tail are one-hot slot pointers
-    logic [QUEUE_DEPTH-1:0]             head;
-    logic [QUEUE_DEPTH-1:0]             tail;
+    logic [QUEUE_DEPTH-1:0][CAND_W-1:0] entry;
+    logic [QUEUE_DEPTH-1:0][CAND_W-1:0] entry_next;
+    logic [QUEUE_DEPTH-1:0][CAND_W-1:0] held;
+    logic [QUEUE_DEPTH-1:0][LANES-1:0]  lands;
     logic [FREE_W-1:0]                  free_entries;
-    logic [CAND_W-1:0]                  slot_value [QUEUE_DEPTH];
-    logic [LANES-1:0]                   write_lane;
-    logic [QUEUE_DEPTH-1:0]             write_enable;
-    logic [QUEUE_DEPTH-1:0][CAND_W-1:0] write_value;
-    logic [QUEUE_DEPTH-1:0]             slot_clk;
-    logic [LANES-1:0][CAND_W-1:0]       head_window;
-    logic [LANES-1:0]                   head_present;
+    logic [QUEUE_DEPTH-1:0]             filled;
+    logic [QUEUE_DEPTH:0]               level;
+    logic [CHANGE-1:0][FREE_W-1:0]      free_after;
+    logic [FREE_W-1:0]                  free_next;
+    logic [QUEUE_DEPTH-1:0]             filled_next;
+    logic [QUEUE_DEPTH:0]               level_next;
+    logic [LANES:0]                     write_is;
+    logic [LANES:0]                     pop_is;
     logic [LANES:0]                     pop_padded;
-    logic [LANE_COUNT_W-1:0]            pop_count;
-    logic [QUEUE_DEPTH-1:0]             head_next;
-    logic [QUEUE_DEPTH-1:0]             tail_next;
+    logic [CHANGE-1:0]                  change_is;
+    logic                               moving;
+    logic                               queue_clk;
 
-    // Slots written this cycle, lane l lands at tail + l
+    // Counts as one-hot codes
     always_comb begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        write_lane[lane] = write_count[side] > LANE_COUNT_W'(lane);
+      pop_padded = {1'b0, pop[side]};
+      for (int amount = 0; amount <= LANES; amount++) begin
+        write_is[amount] = write_count[side] == LANE_COUNT_W'(amount);
+        pop_is[amount]   = (amount == 0 || pop_padded[(amount + LANES) % (LANES + 1)]) && !pop_padded[amount];
+      end
+    end
+
+    // Each entry takes the entry that moves to its place after the pops, or
+    // the lane that lands there. The pops select among the held entries
+    // directly, and the lane selects are formed from the pops and the fill
+    // level, so the child's lanes pass a single AND-OR. The fill level is
+    // held as a thermometer (filled) and one-hot (level), so that the free
+    // count drives only the port.
+    always_comb begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        held[slot] = {CAND_W{filled[slot]}} & entry[slot];
       end
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        write_enable[slot] = 1'b0;
-        write_value[slot]  = '0;
+        entry_next[slot] = '0;
+        for (int amount = 0; amount <= LANES; amount++) begin
+          if (slot + amount < QUEUE_DEPTH) begin
+            entry_next[slot] |= {CAND_W{pop_is[amount]}} & held[(slot + amount) % QUEUE_DEPTH];
+          end
+        end
         for (int lane = 0; lane < LANES; lane++) begin
-          write_enable[slot] |= tail[(slot - lane + QUEUE_DEPTH) % QUEUE_DEPTH] && write_lane[lane];
-          write_value[slot]  |= {CAND_W{tail[(slot - lane + QUEUE_DEPTH) % QUEUE_DEPTH]}} & write_data[side][lane];
+          lands[slot][lane] = 1'b0;
+          for (int amount = 0; amount <= LANES; amount++) begin
+            if (slot + amount - lane >= 0 && slot + amount - lane <= QUEUE_DEPTH) begin
+              lands[slot][lane] |= pop_is[amount] && level[(slot + amount - lane) % (QUEUE_DEPTH + 1)];
+            end
+          end
+          entry_next[slot] |= {CAND_W{lands[slot][lane]}} & write_data[side][lane];
         end
       end
     end
 
-    // Slot storage, one clock gate per slot
-    for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    // One clock gate for the queue, open while it pops or is written
+    assign moving = pop[side][0] || (write_count[side] != '0);
 
-      logic [CAND_W-1:0] value;
+    rlm_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (moving),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
 
-      rlm_clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (write_enable[slot]),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk[slot])
-      );
-
-      always_ff @(posedge slot_clk[slot]) begin
-        value <= write_value[slot];
-      end
-
-      assign slot_value[slot] = value;
-
+    always_ff @(posedge queue_clk) begin
+      entry <= entry_next;
     end
 
-    // Window: the first four entries from the head
+    // Fill level: the one-hot change (written less popped, offset by LANES)
+    // selects among codes formed from the registers, so no adder follows the
+    // pops.
     always_comb begin
-      for (int position = 0; position < LANES; position++) begin
-        head_window[position] = '0;
-        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          head_window[position] |= {CAND_W{head[(slot - position + QUEUE_DEPTH) % QUEUE_DEPTH]}} & slot_value[slot];
+      change_is = '0;
+      for (int written = 0; written <= LANES; written++) begin
+        for (int popped = 0; popped <= LANES; popped++) begin
+          change_is[written - popped + LANES] |= write_is[written] && pop_is[popped];
         end
-        head_present[position] = free_entries < FREE_W'(QUEUE_DEPTH - position);
       end
-    end
-
-    assign window[side]  = head_window;
-    assign present[side] = head_present;
-    assign free[side]    = free_entries;
-
-    // Pointer and free count update
-    assign pop_padded = {1'b0, pop[side]};
-    assign pop_count  = thermometer_count(pop[side]);
-
-    always_comb begin
-      head_next = '0;
-      tail_next = '0;
-      for (int amount = 0; amount <= LANES; amount++) begin
-        head_next |= {QUEUE_DEPTH{(amount == 0 || pop_padded[amount-1]) && !pop_padded[amount]}}
-                   & rotate_up(head, amount);
-        tail_next |= {QUEUE_DEPTH{write_count[side] == LANE_COUNT_W'(amount)}}
-                   & rotate_up(tail, amount);
+      for (int change = 0; change < CHANGE; change++) begin
+        free_after[change] = '0;
+        for (int used = 0; used <= QUEUE_DEPTH; used++) begin
+          if (used + change - LANES >= 0 && used + change - LANES <= QUEUE_DEPTH) begin
+            free_after[change] |= {FREE_W{level[used]}} & FREE_W'(QUEUE_DEPTH + LANES - used - change);
+          end
+        end
+      end
+      free_next   = '0;
+      filled_next = '0;
+      level_next  = '0;
+      for (int change = 0; change < CHANGE; change++) begin
+        free_next |= {FREE_W{change_is[change]}} & free_after[change];
+        if (change >= LANES) begin
+          filled_next |= {QUEUE_DEPTH{change_is[change]}}
+                       & ((filled << (change - LANES)) | QUEUE_DEPTH'((1 << (change - LANES)) - 1));
+          level_next  |= {(QUEUE_DEPTH + 1){change_is[change]}} & (level << (change - LANES));
+        end else begin
+          filled_next |= {QUEUE_DEPTH{change_is[change]}} & (filled >> (LANES - change));
+          level_next  |= {(QUEUE_DEPTH + 1){change_is[change]}} & (level >> (LANES - change));
+        end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head         <= QUEUE_DEPTH'(1);
-        tail         <= QUEUE_DEPTH'(1);
         free_entries <= FREE_W'(QUEUE_DEPTH);
+        filled       <= '0;
+        level        <= (QUEUE_DEPTH + 1)'(1);
       end else begin
-        head         <= head_next;
-        tail         <= tail_next;
-        free_entries <= free_entries - FREE_W'(write_count[side]) + FREE_W'(pop_count);
+        free_entries <= free_next;
+        filled       <= filled_next;
+        level        <= level_next;
       end
     end
+
+    assign window[side]  = entry[LANES-1:0];
+    assign present[side] = filled[LANES-1:0];
+    assign free[side]    = free_entries;
+
+    a_fill_codes : assert property (@(posedge clk) disable iff (!rst_n)
+      filled == QUEUE_DEPTH'((1 << (QUEUE_DEPTH - int'(free_entries))) - 1)
+      && level == (QUEUE_DEPTH + 1)'(1 << (QUEUE_DEPTH - int'(free_entries))));
 
   end
 
