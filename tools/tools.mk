@@ -6,4 +6,5 @@
 include tools/synth.mk
 -include tools/pnr.mk
 include tools/eqflow.mk
+include tools/scan.mk
 include tools/portsim.mk
