@@ -19,8 +19,12 @@ SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB_DIR ?= $(PROJECT_ROOT)/build/synth/lib
 
 export SDC_FILE        ?= $(PROJECT_ROOT)/build/synth/rlm_top.sdc
-export ADDITIONAL_LEFS  = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-                          $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+# The abstracts are run-time copies with gate areas on the inputs (sram_lef.tcl)
+SRAM_LEF_DIR           ?= $(PROJECT_ROOT)/build/flow/lef
+export ADDITIONAL_LEFS  = $(SRAM_LEF_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                          $(SRAM_LEF_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_GDS   = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                          $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 export ADDITIONAL_LIBS  = $(SRAM_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
                           $(SRAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
@@ -69,6 +73,7 @@ export ROW_END_DENSITY    = 8
 export PIXEL_GAP_DENSITY  = 13
 export FIFO_STRIP_DENSITY = 50
 
+
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
@@ -85,6 +90,7 @@ export MAX_ROUTING_LAYER     = met4
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
 
 export PLACE_DENSITY          = 0.64
@@ -110,4 +116,9 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routing
 # ------------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+
+# Global routing stops on overflow, so detailed routing starts only from a
+# complete set of guides
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose

@@ -15,6 +15,20 @@ LAYOUT_LEFS   = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
                 $(SRAM_LEF)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 # ------------------------------------------------------------------------------
+# SRAM abstracts
+# ------------------------------------------------------------------------------
+
+SRAM_NAMES_LAYOUT = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEF_COPIES   = $(SRAM_NAMES_LAYOUT:%=$(LAYOUT_DIR)/lef/%.lef)
+
+$(LAYOUT_DIR)/lef/%.lef: $(SRAM_LEF)/%.lef flow/sram_lef.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/sram_lef.tcl $< $@
+
+# The database keeps the abstracts that it was first read with
+$(PNR_RESULTS)/1_2_yosys.v: $(SRAM_LEF_COPIES)
+
+# ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
@@ -22,17 +36,25 @@ LAYOUT_LEFS   = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
 # scripts changed is cleaned and run again from its start.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/detail_place.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/read_registers.tcl \
+                    flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 CTS_SCRIPTS       = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl
+ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/antenna.tcl
 
-.PHONY: floorplan place congestion cts cts-congestion
+.PHONY: floorplan place congestion cts cts-congestion grt route final
 
 floorplan: $(PNR_RESULTS)/2_floorplan.def
 
 place: $(PLACE_STAGES:%=$(PNR_RESULTS)/%.def)
 
 cts: $(PNR_RESULTS)/4_cts.def
+
+grt: $(PNR_RESULTS)/5_1_grt.odb
+
+route: $(PNR_RESULTS)/5_route.def
+
+final: $(PNR_RESULTS)/6_final.gds
 
 # Global route of the placement, to judge the floorplan by its overflow
 congestion: $(PNR_RESULTS)/3_place.congestion.log
@@ -53,6 +75,17 @@ $(PLACE_STAGES:%=$(PNR_RESULTS)/%.odb) &: $(PNR_RESULTS)/2_floorplan.odb $(PLACE
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(PNR_FLOW) clean_cts
 	$(PNR_FLOW) cts
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(PNR_FLOW) clean_route
+	$(PNR_FLOW) grt
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_FLOW) route
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/5_route.odb $(SRAM_LEF_COPIES)
+	$(PNR_FLOW) clean_finish
+	$(PNR_FLOW) finish
 
 # ------------------------------------------------------------------------------
 # Checks and picture
