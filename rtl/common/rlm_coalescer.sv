@@ -29,6 +29,7 @@ module rlm_coalescer
 
   localparam int DESC_DEPTH = 8;
   localparam int DESC_W     = 4;
+  localparam int BODY_W     = 3;
   localparam int POSITIONS  = LANES + 1;
   localparam int ELEMENTS   = LANES + 1;
   localparam int SOURCES    = LANES + 1;
@@ -59,52 +60,90 @@ module rlm_coalescer
   // Descriptor FIFO
   // ==========================================================================
 
-  descriptor_t       desc_entry [DESC_DEPTH];
   descriptor_t       desc_new;
   descriptor_t       head;
+  descriptor_t       head_next;
+  descriptor_t       body [DESC_DEPTH];
+  logic [BODY_W-1:0] body_read;
+  logic [BODY_W-1:0] body_write;
+  logic              body_empty;
+  logic              body_push;
+  logic              head_load;
   logic [DESC_W-1:0] desc_count;
-  logic [DESC_W-1:0] desc_count_next;
-  logic [DESC_W-1:0] desc_write_index;
+  logic [DESC_W-1:0] count_held;
+  logic [DESC_W-1:0] count_popped;
+  logic              space_held;
   logic              desc_pop;
   logic              head_valid;
-  logic              desc_clk;
+  logic              head_clk;
+  logic              body_clk;
 
   assign desc_new.erode       = desc_erode;
   assign desc_new.last_column = desc_last_column;
   assign desc_new.frame_end   = desc_frame_end;
   assign desc_new.dense       = desc_dense;
 
-  assign head       = desc_entry[0];
-  assign head_valid = desc_count != '0;
+  // The pop decision comes late in the cycle, so it only selects between
+  // next values that are formed from registers and inputs beforehand.
+  // The head is a register of its own, and the descriptors behind it wait in
+  // a ring that a push writes whenever the head is full, pop or not.
+  assign body_empty = body_write == body_read;
+  assign body_push  = desc_push && head_valid;
+  assign head_next  = body_empty ? desc_new : body[body_read];
+  assign head_load  = desc_pop || (desc_push && !head_valid);
 
-  assign desc_count_next = desc_count + DESC_W'(desc_push) - DESC_W'(desc_pop);
-  assign desc_write_index = desc_count - DESC_W'(desc_pop);
-
-  rlm_clock_gate u_desc_gate (
+  rlm_clock_gate u_body_gate (
     .clk         (clk),
-    .enable      (desc_push || desc_pop),
+    .enable      (body_push || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (desc_clk)
+    .gated_clk   (body_clk)
   );
 
-  // Entry 0 is the current row
-  always_ff @(posedge desc_clk) begin
+  always_ff @(posedge body_clk) begin
     for (int i = 0; i < DESC_DEPTH; i++) begin
-      if (desc_push && desc_write_index == DESC_W'(i)) begin
-        desc_entry[i] <= desc_new;
-      end else if (desc_pop && i < DESC_DEPTH - 1) begin
-        desc_entry[i] <= desc_entry[i + 1];
+      if (body_push && body_write == BODY_W'(i)) begin
+        body[i] <= desc_new;
       end
     end
   end
+
+  rlm_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_valid) begin
+      head <= head_next;
+    end else begin
+      head <= desc_new;
+    end
+  end
+
+  // Count, space and pointers
+  assign count_held   = desc_count + DESC_W'(desc_push);
+  assign count_popped = count_held - 1'b1;
+  assign space_held   = count_held != DESC_W'(DESC_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_count <= '0;
       desc_space <= 1'b1;
+      head_valid <= 1'b0;
+      body_read  <= '0;
+      body_write <= '0;
     end else begin
-      desc_count <= desc_count_next;
-      desc_space <= desc_count_next != DESC_W'(DESC_DEPTH);
+      desc_count <= desc_pop ? count_popped : count_held;
+      desc_space <= desc_pop || space_held;
+      head_valid <= desc_pop ? (count_popped != '0) : (count_held != '0);
+      if (body_push) begin
+        body_write <= body_write + 1'b1;
+      end
+      if (desc_pop && (!body_empty || body_push)) begin
+        body_read <= body_read + 1'b1;
+      end
     end
   end
 
@@ -143,7 +182,7 @@ module rlm_coalescer
 
   rlm_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (take_count != '0 || in_count != '0),
+    .enable      (take_count != '0 || in_count != '0 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -438,7 +477,7 @@ module rlm_coalescer
 
   rlm_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (|take && !row_end),
+    .enable      ((|take && !row_end) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
@@ -470,7 +509,7 @@ module rlm_coalescer
 
   rlm_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (|take),
+    .enable      (|take || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
