@@ -152,7 +152,7 @@ module rlm_control
 
   rlm_clock_gate u_store_data_gate (
     .clk         (clk),
-    .enable      (store_read_sent),
+    .enable      (store_read_sent || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (store_data_clk)
   );

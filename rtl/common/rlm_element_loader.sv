@@ -75,7 +75,7 @@ module rlm_element_loader
 
   rlm_clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (frame_start),
+    .enable      (frame_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (context_clk)
   );

@@ -74,7 +74,7 @@ module rlm_leaf
 
   rlm_clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (load_valid),
+    .enable      (load_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
@@ -92,7 +92,7 @@ module rlm_leaf
 
   rlm_clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (frame_switch),
+    .enable      (frame_switch || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
   );

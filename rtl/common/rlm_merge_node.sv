@@ -127,7 +127,7 @@ module rlm_merge_node
 
     rlm_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (moving),
+      .enable      (moving || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );

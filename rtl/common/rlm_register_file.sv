@@ -162,9 +162,11 @@ module rlm_register_file
   // Frame counters
   // --------------------------------------------------------------------------
 
+  // Every gate opens during a core reset, so a gated register takes its reset
+  // value even when the reset is already low at power-up and sees no edge
   rlm_clock_gate u_frames_in_gate (
     .clk         (clk),
-    .enable      (frame_start),
+    .enable      (frame_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (frames_in_clk)
   );
@@ -179,7 +181,7 @@ module rlm_register_file
 
   rlm_clock_gate u_frames_out_gate (
     .clk         (clk),
-    .enable      (frame_done || frame_retire),
+    .enable      (frame_done || frame_retire || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (frames_out_clk)
   );

@@ -331,7 +331,7 @@ module rlm_row_sequencer
 
   rlm_clock_gate u_out_settings_gate (
     .clk         (clk),
-    .enable      (issue && promote),
+    .enable      ((issue && promote) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_settings_clk)
   );
@@ -358,7 +358,7 @@ module rlm_row_sequencer
 
   rlm_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (issue || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
