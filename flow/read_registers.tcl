@@ -1,98 +1,122 @@
 # ==============================================================================
 # read_registers.tcl
-# Row-bank read registers beside their macro pins
+# SRAM read registers beside their macro pins
 # ==============================================================================
 
 # The macro data arrives after the falling edge, so each read register has
-# half a period. Global placement pulls the registers towards the crossbar,
-# up to 2 mm away, so every register bit and the cell driving its data input
-# are moved under their data output pin here, ahead of repair and
-# legalization. The full-period path from the register onwards takes the wire.
+# half a period. Global placement pulls the row-bank registers towards the
+# crossbar, up to 2 mm away, and the FIFO registers into the strips on the far
+# side of their macro. Every register bit, the cell driving its data input and
+# the buffers on the macro data net are therefore moved under their data
+# output pin here, ahead of repair and legalization. The full-period path from
+# the register onwards takes the wire.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
-# Clear of the row halo, two rows deep so that neighbouring bits do not meet
-set standoff 8.0
-set row_step 2.72
+# ------------------------------------------------------------------------------
+# Registers by macro and bit
+# ------------------------------------------------------------------------------
 
-# Registers by bank and bit
-array set registers {}
+# Row bank k keeps bit b in g_bank[k].read_register[b], and the FIFO keeps
+# bank k bit b in read_register[32 k + b]
+# The flow sources this file inside a procedure, so the table is global
+array set ::read_registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_row_banks/g_bank\\?\[([0-9]+)\\?\]\.read_register\\?\[([0-9]+)\\?\]} \
-      [$inst getName] -> bank bit]} {
-    lappend registers($bank,$bit) $inst
+  set name [$inst getName]
+  if {[regexp {^u_row_banks/g_bank\\?\[([0-9]+)\\?\]\.read_register\\?\[([0-9]+)\\?\]} $name -> bank bit]} {
+    lappend ::read_registers(u_row_banks,$bank,$bit) $inst
+  } elseif {[regexp {^u_output_buffer/read_register\\?\[([0-9]+)\\?\]} $name -> index]} {
+    lappend ::read_registers(u_output_buffer,[expr {$index / 32}],[expr {$index % 32}]) $inst
   }
 }
 
-set moved 0
-foreach macro [$block getInsts] {
-  if {![regexp {^u_row_banks/g_bank\\?\[([0-9]+)\\?\]\.u_sram/u_macro$} [$macro getName] -> bank]} {
-    continue
-  }
-  set box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    if {![regexp {^dout0\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+# ------------------------------------------------------------------------------
+# Moves
+# ------------------------------------------------------------------------------
+
+# $unit macros read on pin $pin
+proc move_read_registers {block unit pin} {
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Clear of the row halo, two rows deep so that neighbouring bits do not meet
+  set standoff 8.0
+  set row_step 2.72
+
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![regexp "^${unit}/g_bank\\\\?\\\[(\[0-9\]+)\\\\?\\\]\\.u_sram/u_macro\$" [$macro getName] -> bank]} {
       continue
     }
-    set flops {}
-    if {[info exists registers($bank,$bit)]} {
-      set flops $registers($bank,$bit)
-    }
-    if {[llength $flops] != 1} {
-      utl::error FLW 920 "Found [llength $flops] read registers for bank $bank bit $bit."
-    }
-    set flop [lindex $flops 0]
-
-    # The side of the macro that the pin is on faces the band
-    set pin_box [$iterm getBBox]
-    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set offset  [expr {round(($standoff + ($bit % 2) * $row_step) * $dbu)}]
-    set height  [[$flop getMaster] getHeight]
-    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-      set y [expr {[$box yMin] - $offset - $height}]
-    } else {
-      set y [expr {[$box yMax] + $offset}]
-    }
-    set x [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
-
-    # The register and the enable mux in front of it
-    set cells [list $flop]
-    set data_net [[$flop findITerm D] getNet]
-    if {$data_net ne "NULL" && [llength [$data_net getITerms]] == 2} {
-      foreach driver [$data_net getITerms] {
-        if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isSequential]} {
-          lappend cells [$driver getInst]
-        }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![regexp "^${pin}\\\[(\[0-9\]+)\\\]\$" [[$iterm getMTerm] getName] -> bit]} {
+        continue
       }
-    }
-    # Buffers that an earlier estimate put on the data net would otherwise
-    # stretch it back to the old place
-    set nets [list [$iterm getNet]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      foreach load [$net getITerms] {
-        set cell [$load getInst]
-        if {![$load isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$cell getMaster] getName]]} {
-          continue
-        }
-        lappend cells $cell
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+      set flops {}
+      if {[info exists ::read_registers($unit,$bank,$bit)]} {
+        set flops $::read_registers($unit,$bank,$bit)
+      }
+      if {[llength $flops] != 1} {
+        utl::error FLW 920 "Found [llength $flops] read registers for $unit bank $bank bit $bit."
+      }
+      set flop [lindex $flops 0]
+
+      # The side of the macro that the pin is on faces the logic
+      set pin_box [$iterm getBBox]
+      set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set offset  [expr {round(($standoff + ($bit % 2) * $row_step) * $dbu)}]
+      set height  [[$flop getMaster] getHeight]
+      if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set y [expr {[$box yMin] - $offset - $height}]
+      } else {
+        set y [expr {[$box yMax] + $offset}]
+      }
+      set x [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
+
+      # The register and the enable mux in front of it
+      set cells [list $flop]
+      set data_net [[$flop findITerm D] getNet]
+      if {$data_net ne "NULL" && [llength [$data_net getITerms]] == 2} {
+        foreach driver [$data_net getITerms] {
+          if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isSequential]} {
+            lappend cells [$driver getInst]
           }
         }
       }
-    }
 
-    foreach cell $cells {
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      incr moved
+      # Buffers that an earlier estimate put on the data net would otherwise
+      # stretch it back to the old place
+      set nets [list [$iterm getNet]]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$cell getMaster] getName]]} {
+            continue
+          }
+          lappend cells $cell
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+
+      foreach cell $cells {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr moved
+      }
     }
   }
+  return $moved
 }
-if {$moved < 9 * 32} {
-  utl::error FLW 921 "Moved only $moved cells, expected at least [expr {9 * 32}] read registers."
+
+set row_moved  [move_read_registers $block u_row_banks dout0]
+set fifo_moved [move_read_registers $block u_output_buffer dout1]
+if {$row_moved < 9 * 32 || $fifo_moved < 4 * 32} {
+  utl::error FLW 921 "Moved $row_moved row-bank and $fifo_moved FIFO cells, expected at least\
+    [expr {9 * 32}] and [expr {4 * 32}] read registers."
 }
-puts "Moved $moved read register cells beside their macro pins"
+puts "Moved $row_moved row-bank and $fifo_moved FIFO read register cells beside their macro pins"
