@@ -39,10 +39,11 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Placed cell area in um2 that sizes the outline. Empty takes the netlist and
-# scan flop area times the growth through placement and repair that the
-# trial placement measured.
-export FLOORPLAN_CELL_AREA     ?=
+# Placed cell area in um2 that sizes the outline, fixed at the RTL freeze
+# from the placement of run strip35. Empty takes the netlist and scan flop
+# area times the growth through placement and repair that the trial
+# placement measured.
+export FLOORPLAN_CELL_AREA     ?= 1007000
 export FLOORPLAN_PLACED_GROWTH  = 1.36
 export FLOORPLAN_UTILIZATION    = 0.56
 export FLOORPLAN_ASPECT         = 1.5
@@ -68,10 +69,12 @@ export MACRO_ROW_HALO   = 10 5.44
 export MACRO_PLACE_HALO = 0 0
 
 # Placement density in percent aimed at in the row ends, the pixel gaps and
-# the FIFO strips with the middle channel
+# the FIFO strips with the middle channel. The strips are kept nearly empty:
+# their only wide opening is the 108 um at their west end, and cells placed
+# in them added more wires through it than it holds (runs strip25 to fz20).
 export ROW_END_DENSITY    = 8
 export PIXEL_GAP_DENSITY  = 13
-export FIFO_STRIP_DENSITY = 50
+export FIFO_STRIP_DENSITY = 12
 
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl

@@ -5,12 +5,11 @@
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# The lower layers lose most to pin access and the rails, so they are
-# derated more than the stock 0.2. Placement does not read these figures.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# The platform's derating on every layer. Heavier derating of met1 and met2
+# speeds up detailed routing on lightly filled blocks, but here capacity
+# binds: it raised the estimate's overflow from 49,000 to 80,000 tracks on
+# the same clock tree (run arr2cts).
+set_global_routing_layer_adjustment met1-met4 0.2
 
 # A tie cell abutting some cells breaks the implant rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
