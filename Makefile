@@ -58,13 +58,20 @@ FLOW_REPORT := $(BUILD)/flow/reports/sky130hd/rlm/$(PNR_VARIANT)/3_detailed_plac
 flow-slack:
 	scripts/check_flow_slack.sh $(FLOW_REPORT) signoff/pending
 
+# Global routing, which passes on overflow only while signoff/pending lists it
+.PHONY: route-gate
+route-gate:
+	mkdir -p $(BUILD)/flow
+	scripts/check_route.sh $(BUILD)/flow/route_gate.log signoff/pending $(MAKE) --no-print-directory grt
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the closing line counts the steps that passed
-CI_STEPS := lock bench-signoff synth eq-synth place check-layout check-layout-bad \
-            flow-slack early-signoff eq-flow eq-flow-bad
+CI_STEPS := lock bench-signoff synth eq-synth synth-ihp eq-ihp port-sim port-sim-bad \
+            place check-layout check-layout-bad flow-slack early-signoff \
+            cts route-gate eq-flow eq-flow-bad scan-shift scan-shift-bad xprop xprop-bad
 
 .PHONY: ci
 ci:

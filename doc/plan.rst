@@ -169,6 +169,12 @@ more than 16 adds a fifth tree level and breaks the latency bound of
 section 4, so 16 remains the upper limit. An element has at most one segment
 per leaf, and logic is never added to reach the cell count.
 
+The trial placements predate the timing changes of the merge node, the leaf
+and the coalescer, which shortened their long paths with registers and wider
+selects. With those changes the design at 11 leaves synthesizes to 79,405
+cells and places to 120,169 cells and 0.999 mm2 (run freeze), which is still
+the count of the planned 1.1 mm2 of cell area.
+
 At 11 leaves the tree still has four levels. The leaves take the first 11 of
 the 16 leaf slots of a full binary tree, with leaf 0 leftmost. A subtree
 without leaves is left out, and a tree position with a single child passes
@@ -820,12 +826,17 @@ A (mm2)        Core area (mm2)   Width (um)   Height (um)   Band (um)
 1.00           5.676             2,918        1,945         1,112
 1.10           5.854             2,963        1,976         1,142
 1.20           6.033             3,008        2,005         1,172
-Measured       pending           pending      pending       pending
+1.007          5.688             2,925        1,945         1,108
 =============  ================  ===========  ============  ==============
 
 The band is the core height less the two macro rows of 416.54 um. The
 customer's estimate of about 6.1 mm2 rests on 4.1 mm2 of macros and the same
 cell area.
+
+The outline was fixed at the RTL freeze from the placed cell area of run
+strip35, A = 1.007 mm2 (last row of the table). The core is 2,924.68 x
+1,944.80 um at (15.18, 16.32) um, and the die is 2,955.04 x 1,977.44 um, or
+5,843,414 um2.
 
 9.2 Macro rows
 --------------
@@ -858,7 +869,9 @@ The band between the macro rows holds, from west to east:
 
 1. A control strip with the run input and AHB pins, the row writer, the
    bridge and the register file.
-2. Bank B8 and the element store.
+2. The element store, low at the west end with port 0 up, and bank B8,
+   high and centred between the store and the pixel gap, with port 0 down
+   and its port-0 controls facing east towards the crossbar.
 3. The crossbar and the leaves, near the centroid of the nine banks' port-0
    pins (about x = 1,340 um).
 4. The merge tree, then the coalescer.
@@ -867,7 +880,7 @@ The band between the macro rows holds, from west to east:
 The FIFO block is 2 x 683.1 um plus its 10 um side channels wide, so at
 A = 1.1 mm2 it starts near x = 1,577 um. Its read ports face a 50 um middle
 channel that opens onto the east edge, where the output stage and the
-``rout`` pins are. Its write ports face the strips of about 130 um that it
+``rout`` pins are. Its write ports face the strips of about 108 um that it
 leaves above and below. The read address pins are on the east short edges of
 the FIFO macros and are reached through the side channels.
 
@@ -878,8 +891,8 @@ at least 30 um wide. Rows narrower than 14 um beside a macro get no tap cells.
 ------------------
 
 The free regions and their planned placed density at A = 1.1 mm2 are listed
-below, with 12.9 um2 per cell. The tree's upper levels, the coalescer and the
-output stage are placed in the FIFO strips and middle channel.
+below, with 12.9 um2 per cell, together with the density measured at the
+frozen outline (run freeze).
 
 .. list-table::
    :header-rows: 1
@@ -891,28 +904,31 @@ output stage are placed in the FIFO strips and middle channel.
      - Planned density
      - Measured density
    * - Band west of the FIFO block, less B8 and the element store
-     - 1.30
-     - Control strip, row writer, crossbar, leaves, tree levels 1 and 2
-       (68,500 cells)
-     - 68 %
-     - pending
+     - 1.24
+     - Control strip, row writer, crossbar, leaves, merge tree, coalescer
+     - 74 %
+     - 73.4 %
    * - FIFO strips and middle channel
-     - 0.40
-     - Tree levels 3 and 4, coalescer, output buffer control, output stage
-       (15,700 cells)
-     - 51 %
-     - pending
+     - 0.39
+     - FIFO write and read logic, output stage
+     - 25 %
+     - 18.2 %
    * - Pixel gaps and row ends
-     - 0.11
-     - Pixel stages, port-1 ties (1,000 cells)
+     - 0.17
+     - Pixel stages, port-1 ties
      - 12 %
-     - pending
+     - 10.2 %
 
-The two large regions together hold 1.09 mm2 of cells in 1.70 mm2, which is
-64 %. Level-2 nodes are moved east until the two regions are within five
-points of each other, near 64 %. Taps, the clock tree and repair add 7 to 10
-points, so the floorplan is judged at global route, and a second arrangement
-is tried there if the congestion map demands it.
+The first plan put the tree's upper levels, the coalescer and the output
+stage into the FIFO strips and held both large regions near 64 %. Each strip
+is a room between a macro row and the FIFO block, and its only wide opening
+is its 108 um west end, which carries about 440 tracks. Banks B2 and B3 (or
+B6 and B7) and the FIFO write ports already need about 250 nets through it,
+and the cells that the placer put into the strips needed as many again, so
+the global route overflowed there (runs rr to fz12 in the run records). The
+strips are therefore held at 12 % by a partial blockage, and the band takes
+the rest. Taps, the clock tree and repair add 7 to 10 points, so the
+floorplan is judged at global route.
 
 10. Power grid
 ==============
@@ -1046,16 +1062,19 @@ pending have not been measured yet.
 =========================================  ============  =====================
 Figure                                     Value         Source
 =========================================  ============  =====================
-Cells after synthesis                      71,424        Synthesis, section 2
+Cells after synthesis                      79,405        Synthesis, section 2
 ``LEAVES``                                 11            Trial placements,
                                                          section 2
-Placed cells                               108,232       Trial placement
+Placed cells                               120,169       Placement, run
+                                                         freeze
 First-run latency L                        10            RTL simulation,
                                                          section 4
-Placed standard-cell area A                pending       Trial placement
-Outline (die and core)                     pending       Trial placement
-Utilization                                pending       Placement
-Region densities                           pending       Placement, section 9.4
+Placed standard-cell area A                1.007 mm2     Run strip35
+Outline (die)                              2,955.04 x    Section 9.1
+                                           1,977.44 um
+Utilization                                55.5 %        Run freeze
+Region densities                           73 / 18 / 10  Run freeze,
+                                           %             section 9.4
 Worst node loop path at ss                 pending       Placed timing
 Logic power on the sustained workload      pending       Power analysis
 Static IR drop                             pending       Sign-off
