@@ -13,7 +13,8 @@ has a short record in this folder, named after the run. The run name is also
 the layout variant (``PNR_VARIANT``) under ``build/flow/``, except that the
 16-leaf trial ran as variant ``base``. The trial placements of the second
 macro arrangement (arr1b, arr1s2, arr2s2, arr2a, arr1r, arr2b and arr2d) are
-recorded in ``arr2.rst``.
+recorded in ``arr2.rst``. Runs rr to fz12e are recorded in ``strips.rst``
+and run freeze, which fixed the outline, in ``freeze.rst``.
 
 1. Runs
 =======
@@ -26,8 +27,13 @@ flow scripts that were not committed, and ``arr2.rst`` describes each.
 Setup slack is the flow's report at the slow corner (ss, 1.60 V, 100 C)
 after detailed placement, with ideal clocks, or after the repair that
 follows the clock tree. Hold is read only after the tree, as the worst of
-both corners. Overflow is the total of the global route estimate in tracks,
-with the layer derating of ``flow/global_route.tcl``. No run has reached
+both corners. Overflow is the total of the global route estimate in tracks, with
+the layer derating that ``flow/global_route.tcl`` had at the time; figures
+marked * use the platform's 0.2 on every layer, which it sets now, and the
+others 0.45, 0.35, 0.1 and 0.1 on met1 to met4. Runs strip25 to fz12e with
+"none" ran commit 0d78b2c or 696d4e1 with ``FIFO_STRIP_DENSITY`` or
+``ROW_END_DENSITY`` given on the command line, and run fence1 a fence script
+that was not kept. No run has reached
 detailed routing, so there is no DRC count. Placed cells exclude taps, and
 utilization is the placed standard-cell area over the core less the macros,
 as ``scripts/check_layout.tcl`` counts them. Run arr2cts is run arr2 taken on
@@ -58,6 +64,16 @@ arr1b     2026-12-24  699d31b  11      global route  -1.75   -34.36     n/a    1
 arr2s2    2026-12-24  699d31b  11      global route  -2.89   -874.11    n/a    67,455    n/a  106,688  55.4
 arr1s2    2026-12-24  699d31b  11      global route  -0.38   -2.64      n/a    85,898    n/a  107,824  55.6
 arr2cts   2026-12-24  f4d4f94  11      clock tree,   +0.41   0.00       +0.15  80,038    n/a  108,902  56.5
+                                       global route
+rr        2026-12-24  90b1e93  11      placement     -1.00   -26.79     n/a    82,329 *  n/a  119,675  57.0
+fence1    2026-12-24  none     11      placement     -8.17   -2,754.35  n/a    222,506   n/a  121,933  58.2
+strip25   2026-12-24  0d78b2c  11      placement     -0.39   -14.95     n/a    54,042 *  n/a  120,205  57.0
+strip35   2026-12-24  0d78b2c  11      placement     -0.40   -19.41     n/a    52,794 *  n/a  121,305  57.3
+fz20      2026-12-24  none     11      placement     -0.67   -1.51      n/a    65,302 *  n/a  121,721  56.2
+fz12      2026-12-24  none     11      placement     -0.21   -0.32      n/a    46,431 *  n/a  120,169  55.5
+fz12r     2026-12-24  696d4e1  11      placement     -0.23   -0.38      n/a    54,607 *  n/a  120,263  55.6
+fz12e     2026-12-24  none     11      placement     -0.60   -2.13      n/a    51,413 *  n/a  120,380  55.8
+freeze    2026-12-24  c07dda6  11      clock tree,   +0.46   0.00       +0.15  51,642 *  n/a  120,169  55.5
                                        global route
 ========  ==========  =======  ======  ============  ======  =========  =====  ========  ===  =======  =====
 
