@@ -71,7 +71,8 @@ Global routing after the clock tree stops on overflow (GRT-0116)::
     (696.9, 1028.1) to (2955.0, 1977.4) um, but at these settings the router
     counts 923 tracks across it
 
-Two thirds of the overflow is in the band, which holds 73 % of its area in
+The picture ``doc/rlm_congestion.png`` (``make congestion-picture``) maps
+this report. Two thirds of the overflow is in the band, which holds 73 % of its area in
 cells, and the worst spot is the pinch between the element store's north-east
 corner and B8's south-west corner, next to the read crossbar. The rest is on
 wires that cross the FIFO macros and in the strip between B8 and the north

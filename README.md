@@ -12,71 +12,87 @@ the same register map, stream behaviour and cycle timing, at 100 MHz.
 
 ![Placed layout](doc/rlm_placed.png)
 
-The picture shows placed cell density around the 14 macros of run arr2
-(made by `make layout-picture doc-picture`).
+The picture shows placed cell density around the 14 macros at the frozen
+outline, run freeze (made by `make layout-picture doc-picture`).
 
-The block is **not signed off**. It has been taken at full size through placement, and in one run
-(arr2cts) through the clock tree. Routing, GDS and the sign-off run are still
-to come.
+The global-route overflow of the same run after the clock tree is shown
+below, summed over met1 to met4 in 10 um tiles with the macros in grey (made
+by `make congestion-picture`).
+
+![Global-route overflow](doc/rlm_congestion.png)
+
+The block is **not signed off**. At full size it has been placed at the
+outline fixed at the RTL freeze and taken through the clock tree. Global
+routing still overflows, so detailed routing, GDS and the sign-off run have
+not been reached.
 
 ## Targets and results
 
 The targets of the specification are listed below against the latest
 measured figure. The figures come from the runs named in the table, made on
-commits `699d31b` (arr2), `f4d4f94` (arr2cts) and `ef7d7a6` (testbench and
-equivalence), with records in `runs/`. Timing figures at placement use
-ideal clocks and are estimates of the flow, not sign-off results. Figures
-that rest on the typical-only SRAM views are estimates.
+commit `c07dda6` (run freeze, the RTL of `0d78b2c`), `9018d7b` (port check by
+simulation) and `cad163b` (testbench), with records in `runs/`. Timing figures
+are the flow's estimates on placement parasitics, not sign-off results, and
+rest on the typical-only SRAM views.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Worst setup slack -2.96 ns at placement, +0.41 ns after the clock tree and repair, placement estimates | arr2, arr2cts | Open |
-| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Met after the clock tree, estimate | arr2cts | Open until sign-off |
-| Scan shift | 40.0 ns on `clk` | Constrained, not yet timed on a layout | - | Open |
-| Hold | 50 ps, also at ff | +0.15 ns after the clock tree, estimate | arr2cts | Open |
-| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | In the constraints, sdc and constrained checks pass | early sign-off | Open until sign-off |
-| Outline | 3:2, 56 % utilization | 55.3 % placed | arr2 | Met at placement |
-| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | arr2 | Met at placement |
-| Layers | signals met1 to met4, grid met4 and met5 | Layout check passes | arr2 | Met at placement |
+| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Worst setup slack -0.21 ns at placement (ideal clocks), +0.46 ns after the clock tree and repair, estimates | freeze | Open until routed |
+| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Met after the clock tree, estimate | freeze | Open until sign-off |
+| Scan shift | 40.0 ns on `clk` | Constrained; the shift simulation passes all 16 chains (10,105 flops) | freeze, `make scan-shift` | Open until sign-off |
+| Hold | 50 ps, also at ff | +0.15 ns after the clock tree, estimate | freeze | Open until routed |
+| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | In the constraints; sdc and constrained checks pass | early sign-off | Open until sign-off |
+| Outline | 3:2, 56 % utilization | Die 2,955.04 x 1,977.44 um (5,843,414 um2), 55.5 % placed | freeze | Met at placement |
+| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | freeze | Met at placement |
+| Layers | signals met1 to met4, grid met4 and met5 | Layout check passes | freeze | Met at placement |
 | Static IR drop | 3 % per rail, 10 mW per SRAM | 0.51 % on VDD, edge feed, 16-leaf trial, estimate | leaves16 | Open |
 | Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 | bench workload | Met in RTL simulation |
 | First-run latency | at most 10 cycles | 10 | bench latency | Met in RTL simulation |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists and the placed netlist proved equal | eq-synth, eq-ihp, eq-flow | Met |
-| Port check, simulation | cycle-identical streams of both netlists | Not run yet | - | Open |
-| Routing, DRC, LVS, antennas | clean | Not routed yet; global-route overflow remains | arr2 | Open |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists and the netlist after the clock tree proved equal | eq-synth, eq-ihp, eq-flow | Met |
+| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | portcheck | Met |
+| Routing, DRC, LVS, antennas | clean | Global route overflows by 51,642 tracks after the clock tree; not routed | freeze | Open |
 
 The sizing parameter `LEAVES` is 11. Trial placements at 8 to 16 leaves are
 recorded in `runs/`; 11 is the count nearest 85,000 placed cells at which
-the planned macro rows fit the 56 % outline (108,232 placed cells in run
-leaves11).
+the planned macro rows fit the 56 % outline. The timing changes made since
+raised the count to 79,405 synthesized and 120,169 placed cells at the
+planned cell area (run freeze).
+
+The RTL was frozen at commit `0d78b2c`. The outline follows from the placed
+cell area of run strip35 (1,007,000 um2) and is set in `flow/config.mk`.
 
 ## What is open
 
-The open items of the sign-off command stand in `signoff/pending`, each with
-its figure and cause. In short:
+The open items stand in `signoff/pending`, each with its figure and cause. In
+short:
 
-- Setup slack at placement misses by up to 3 ns on the merge-node loop and the
-  leaf widen path, and varies with the placement seed.
-- The global-route estimate still overflows (15.6 % of the die after
-  placement, 20.1 % after the clock tree), most of it at the output FIFO
-  block's side channel.
-- The clock tree is built in one run only, and detailed routing, fill, GDS
-  and the full sign-off run are not done, so no hand-off view is built yet.
-- The bench run that still fails (both resets from a random start state) is
-  listed in `signoff/pending`. Mutants and
-  coverage are not yet part of the integration run.
-- The simulation half of the port check (both netlists with their own SRAM
-  models) is not written.
+- Global routing overflows by 51,642 tracks after the clock tree. The band
+  west of the output FIFO holds 73 % of its area in cells, since the FIFO
+  strips can take little, and the pinch between the element store and B8 is
+  worst. The floorplan must change before the layout routes at 56 %, so
+  detailed routing, antenna repair, fill, GDS, the hand-off views and the
+  sign-off run in both modes are not done.
+- Setup slack at placement is -0.21 ns, within 5 % of the period but not
+  met; after the clock tree the flow reads +0.46 ns on placement parasitics.
+- The bench run of both resets from a random start fails at seed 11:
+  `rout_valid` reads 1 just after `rst_n` falls at power-on, before any
+  clock edge has reached the registers (listed in `signoff/pending`).
+- Coverage and mutants are not yet part of the integration run.
+- The SDC sets no clock-path slew limit, so no clock slew script is needed;
+  flat timing across a hierarchy is not needed while the design has one
+  level.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the lock and design checks and the testbench through the
-sign-off command, synthesis, equivalence of the synthesized netlist,
-placement at full size, the layout check and its failing case, the slack
-gate against `signoff/pending`, the early sign-off run on the placed layout,
-and equivalence of the placed netlist, and closes with a count of passed and
-failed steps.
+sign-off command, synthesis of both kits and their equivalence with the RTL,
+the port check by simulation and its failing copy, placement at full size,
+the layout check and its failing case, the slack gate against
+`signoff/pending`, the early sign-off run on the placed layout, the clock
+tree, the global-route gate, equivalence of the last layout netlist, the scan
+shift and four-state reset simulations of that netlist with their failing
+copies, and closes with a count of passed and failed steps.
 
 | Target | Result |
 |---|---|
@@ -84,6 +100,10 @@ failed steps.
 | `make synth-ihp` | IHP SG13G2 reference netlist, synthesis only |
 | `make eq-synth`, `make eq-ihp`, `make eq-flow` | equivalence with the RTL |
 | `make place` | floorplan, grid, scan and placement in `build/flow/` |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, fill and GDS |
+| `make route-gate` | global routing, passing an overflow only while `signoff/pending` lists it |
+| `make port-sim` | both netlists compared cycle by cycle on the sustained workload |
+| `make scan-shift`, `make xprop` | scan shift and four-state reset simulations of the layout netlist |
 | `make congestion` | global-route estimate of the placement |
 | `make check-layout` | floorplan, pin, layer and scan targets of the placed layout |
 | `make bench-signoff` | lock, design and testbench through the sign-off command |
