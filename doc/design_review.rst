@@ -131,7 +131,11 @@ The serious findings are listed below.
        middle channel, and level-2 nodes move east until both regions are
        near 64 %.
      - The layout check of placed density by region, which fails above the
-       plan's figures, and the global-route congestion map, both in run arr1
+       plan's figures, and the global-route congestion map, both in run arr1.
+       Open: the FIFO strips were found to route badly when filled, because
+       their only wide opening is 108 um (runs rr to fz12), so the plan now
+       keeps them near 12 % and the band holds 73 % (run freeze), which still
+       overflows in global routing
    * - R10
      - With a 150 um pixel gap a macro row needs 2,912 um, which fits the
        3:2 outline at 56 % only for a placed cell area of 0.99 mm2 or more.
@@ -150,8 +154,9 @@ The serious findings are listed below.
      - One-hot picks with AND-OR selects for lanes and entries, a registered
        free count, a budget of 7.7 ns at ss with OCV, and a limit on the wire
        from a node to its parent.
-     - Open. Placed timing of the node loop at ss, with the worst path, is
-       to be recorded as a layout run
+     - Placed timing at ss in run freeze: the worst path is the level-1 to
+       level-2 node loop at -0.21 ns with ideal clocks, +0.46 ns after the
+       clock tree and repair on placement parasitics. Open until routed
 
 1.2 Minor findings
 ------------------
