@@ -154,9 +154,10 @@ The serious findings are listed below.
      - One-hot picks with AND-OR selects for lanes and entries, a registered
        free count, a budget of 7.7 ns at ss with OCV, and a limit on the wire
        from a node to its parent.
-     - Placed timing at ss in run freeze: the worst path is the level-1 to
-       level-2 node loop at -0.21 ns with ideal clocks, +0.46 ns after the
-       clock tree and repair on placement parasitics. Open until routed
+     - Placed timing at ss in run freeze, with ideal clocks: the node loop
+       meets at every level (+0.04 ns into level 1 from the leaves, +0.25 ns
+       worst between nodes); the design's worst path is in a leaf at
+       -0.21 ns, and +0.46 ns after the clock tree. Open until routed
 
 1.2 Minor findings
 ------------------

@@ -50,8 +50,24 @@ The layout check passes every item::
 =========
 
 At placement, with ideal clocks at ss_100C_1v60, the worst setup slack is
--0.21 ns and the total -0.32 ns, on the merge node path from level 1 to
-level 2. After the clock tree and its repair the flow reads +0.46 ns of setup
+-0.21 ns and the total -0.32 ns, on the path from a leaf's crossbar register
+through the widen and clip logic into the leaf's pending count
+(``g_leaf[7]``). The worst path into each group named by the plan's budgets
+is listed below, from the flow's placement parasitics.
+
+====================================  ========  =================================
+Endpoint group                        Slack     Start
+====================================  ========  =================================
+Merge node level 1 queue              +0.04 ns  crossbar register of leaf 1
+Merge node level 2 queue              +0.40 ns  level-1 node 4 queue entry
+Merge node level 3 queue              +0.25 ns  level-2 node 0 queue entry
+Merge node level 4 queue              +0.68 ns  level-2 node 2 queue entry
+Crossbar register at a leaf           +2.73 ns  B3 read register
+Coalescer to FIFO macro data          -0.09 ns  coalescer output slot
+Row-bank read register                +1.90 ns  B2 data after the falling edge
+FIFO read register                    +1.04 ns  F1 data after the falling edge
+====================================  ========  =================================
+ After the clock tree and its repair the flow reads +0.46 ns of setup
 and +0.15 ns of hold (180 hold buffers), with placement parasitics. The
 synthesized netlist has 79,405 cells and the placement 120,169.
 
