@@ -217,11 +217,13 @@ module rlm_top
   logic [BANKS-1:0][RUN_ADDR_W-1:0]     bank_rd_addr;
   logic [BANKS-1:0][31:0]               bank_rd_data;
 
+  logic writer_ready;
+
   rlm_row_writer u_row_writer (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .rin_valid       (rin_valid),
-    .rin_ready       (rin_ready),
+    .rin_ready       (writer_ready),
     .rin_data        (rin_data),
     .enable          (writer_enable),
     .discard         (writer_discard),
@@ -361,15 +363,23 @@ module rlm_top
     .frame_done       (frame_done)
   );
 
+  logic buffer_valid;
+
   rlm_output_buffer u_output_buffer (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .in_count   (out_count),
     .in_word    (out_word),
     .in_space   (out_space),
-    .rout_valid (rout_valid),
+    .rout_valid (buffer_valid),
     .rout_ready (rout_ready),
     .rout_data  (rout_data)
   );
+
+  // Stream handshakes held low by the core reset itself. A register whose
+  // reset is already low when the simulation starts sees no reset edge
+  // before the first clock edge, and the port must be low from the start.
+  assign rin_ready  = writer_ready && core_rst_n;
+  assign rout_valid = buffer_valid && core_rst_n;
 
 endmodule
