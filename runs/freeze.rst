@@ -12,7 +12,9 @@ Run freeze: the outline at the RTL freeze
 
 The RTL was frozen at commit 0d78b2c, after the timing changes of the merge
 node, the leaf and the coalescer and the opening of the clock gates during a
-core reset. The outline follows from the placed standard-cell area of run
+core reset. Commit 3aa6aa3 then gated ``rin_ready`` and ``rout_valid``
+with the synchronized core reset, for the failing bench run of both resets
+from a random start, which adds two gates. The outline follows from the placed standard-cell area of run
 strip35, 1,007,000 um2, which ``FLOORPLAN_CELL_AREA`` now holds::
 
     core area = 3,889,713 um2 + 1,007,000 um2 / 0.56 = 5,687,918 um2

@@ -58,7 +58,10 @@ the planned macro rows fit the 56 % outline. The timing changes made since
 raised the count to 79,405 synthesized and 120,169 placed cells at the
 planned cell area (run freeze).
 
-The RTL was frozen at commit `0d78b2c`. The outline follows from the placed
+The RTL was frozen at commit `0d78b2c`. The one change since, commit
+`3aa6aa3`, gates the two stream handshakes with the core reset, because the
+bench run of both resets from a random start failed without it; all twelve
+bench runs now pass. The outline follows from the placed
 cell area of run strip35 (1,007,000 um2) and is set in `flow/config.mk`.
 
 ## What is open
@@ -74,9 +77,6 @@ short:
   sign-off run in both modes are not done.
 - Setup slack at placement is -0.21 ns, within 5 % of the period but not
   met; after the clock tree the flow reads +0.46 ns on placement parasitics.
-- The bench run of both resets from a random start fails at seed 11:
-  `rout_valid` reads 1 just after `rst_n` falls at power-on, before any
-  clock edge has reached the registers (listed in `signoff/pending`).
 - Coverage and mutants are not yet part of the integration run.
 - The SDC sets no clock-path slew limit, so no clock slew script is needed;
   flat timing across a hierarchy is not needed while the design has one
