@@ -191,6 +191,36 @@ module rlm_tb;
   // Run selection
   // ==========================================================================
 
+  // Each run has an initial block of its own, because the simulator inlines
+  // every task into its caller and a single caller of all twelve runs takes
+  // several minutes to compile
+  bit run_started  = 1'b0;
+  bit run_finished = 1'b0;
+
+  `define RLM_TB_RUN(NAME) \
+    initial begin : run_``NAME \
+      wait (run_started); \
+      if (test_name == `"NAME`") begin \
+        test_``NAME(); \
+        run_finished = 1'b1; \
+      end \
+    end
+
+  `RLM_TB_RUN(workload)
+  `RLM_TB_RUN(latency)
+  `RLM_TB_RUN(random)
+  `RLM_TB_RUN(equal_starts)
+  `RLM_TB_RUN(splits)
+  `RLM_TB_RUN(frames)
+  `RLM_TB_RUN(rate3)
+  `RLM_TB_RUN(dense_malformed)
+  `RLM_TB_RUN(core_reset)
+  `RLM_TB_RUN(fabric_reset)
+  `RLM_TB_RUN(both_resets)
+  `RLM_TB_RUN(registers)
+
+  `undef RLM_TB_RUN
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -208,25 +238,19 @@ module rlm_tb;
       end
     join_none
 
-    check_model();
-    power_on_reset();
-
     case (test_name)
-      "workload":        test_workload();
-      "latency":         test_latency();
-      "random":          test_random();
-      "equal_starts":    test_equal_starts();
-      "splits":          test_splits();
-      "frames":          test_frames();
-      "rate3":           test_rate3();
-      "dense_malformed": test_dense_malformed();
-      "core_reset":      test_core_reset();
-      "fabric_reset":    test_fabric_reset();
-      "both_resets":     test_both_resets();
-      "registers":       test_registers();
-      default:           fail($sformatf("no run named '%s'", test_name));
+      "workload", "latency", "random", "equal_starts", "splits", "frames", "rate3",
+      "dense_malformed", "core_reset", "fabric_reset", "both_resets", "registers": ;
+      default: begin
+        fail($sformatf("no run named '%s'", test_name));
+        finish_run();
+      end
     endcase
 
+    check_model();
+    power_on_reset();
+    run_started = 1'b1;
+    wait (run_finished);
     wait_drained();
     finish_run();
   end
