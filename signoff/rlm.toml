@@ -125,3 +125,20 @@ load_ff   = 10
 [[timing.macro_pin]]
 name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its characterized range, which no cell of the kit can drive"
+
+# ------------------------------------------------------------------------------
+# Coverage and mutants
+# ------------------------------------------------------------------------------
+
+# Order check of the merge node's output lanes
+[[coverage.exclude]]
+module = "rlm_merge_node"
+text   = ["if (data[lane-1][CAND_MARKER]) begin",
+          "if (!data[lane][CAND_MARKER] && data[lane][FIRST_MSB:FIRST_LSB] < data[lane-1][FIRST_MSB:FIRST_LSB]) begin"]
+reason = "lanes_in_order is called only by an assertion, and these arms are reached only when a node's output lanes are out of order, which fails that assertion"
+
+# Row end of the previous frame in the cycle of a first beat
+[[coverage.exclude]]
+module = "rlm_row_sequencer"
+text   = ["pending_base <= (row_taken && input_open) ? rotate_banks(write_bank, 1) : write_bank;"]
+reason = "row_taken needs row_written, and the row writer holds a first beat while the previous beat is still in its beat register, so frame_start and row_written never meet (the writer asserts this)"

@@ -3,11 +3,13 @@
 // The bench runs
 // ============================================================================
 
-  // Stage counts of interface section 7 for output row 0: P on the input
-  // side, and Q plus the transfer edge on the output side, since the bench
-  // marks the output at the transfer
-  localparam int LATENCY_INPUT_STAGES  = 6;
-  localparam int LATENCY_OUTPUT_STAGES = 4;
+  // Stage counts of interface section 7: P for output row 0 and for a later
+  // row, and Q plus the transfer edge, since the bench marks the output at
+  // the transfer
+  localparam int LATENCY_FIRST_ROW_STAGES = 6;
+  localparam int LATENCY_LATER_ROW_STAGES = 5;
+  localparam int LATENCY_OUTPUT_STAGES    = 4;
+  localparam int LATENCY_LIMIT            = 10;
 
   // ==========================================================================
   // Resets and bring-up
@@ -156,6 +158,17 @@
       most = width / 2 + 1;
     end
     random_rows(width, height, 0, most, longest, rows);
+
+    // Runs at either end of the line now and then
+    foreach (rows[r]) begin
+      int last = rows[r].size() - 1;
+      if (last >= 0 && chance(25)) begin
+        rows[r][0].first = 0;
+      end
+      if (last >= 0 && chance(25)) begin
+        rows[r][last].last = width - 1;
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -203,43 +216,60 @@
   // ==========================================================================
 
   task automatic test_latency();
-    setup_t setup = new_setup(1'b0, 16384, 2, 1, 1);
-    int     worst = 0;
+    int worst = 0;
 
-    add_segment(setup, 0, 0, 0);
-    add_segment(setup, 1, 0, 0);
-    apply_setup(setup);
     enable_input();
     sink_force         = 1;
     source_gap_percent = 0;
 
-    for (int trial = 0; trial < 4; trial++) begin
+    // Leaves 0 and 1 four times, then every later pair of neighbours, with
+    // the segments before the pair left unused
+    for (int trial = 0; trial < MAX_SEGMENTS + 2; trial++) begin
+      int        leaf  = (trial < 4) ? 0 : trial - 3;
+      setup_t    setup = new_setup(1'b0, 16384, 2, 1, 1);
       bit [31:0] beats[$];
       int        beat_marks[int];
       int        row_marks[int];
-      int        mark_in  = next_mark++;
-      int        mark_out = next_mark++;
-      int        latency;
+      int        mark_in[2];
+      int        mark_out[2];
+      int        stages[2] = '{LATENCY_FIRST_ROW_STAGES, LATENCY_LATER_ROW_STAGES};
       frame      model;
 
-      // Output row 0 waits for input row 1, and its first two candidates
-      // come from rows 1 and 0, which lie in different banks
+      for (int k = 0; k < leaf; k++) begin
+        add_segment(setup, 7, 0, 0);
+      end
+      add_segment(setup, 0, 0, 0);
+      add_segment(setup, 1, 0, 0);
+      apply_setup(setup);
+
+      // Output row y waits for input row y + 1, and its first two candidates
+      // come from rows y + 1 and y, which lie in different banks
       beats.push_back({4'b1000, 14'(200 + trial), 14'(210 + trial)});
       beats.push_back({4'b1000, 14'd100, 14'd110});
       beats.push_back({4'b1010, 14'd300, 14'd305});
-      beat_marks[1] = mark_in;
-      row_marks[0]  = mark_out;
+      for (int row = 0; row < 2; row++) begin
+        mark_in[row]        = next_mark++;
+        mark_out[row]       = next_mark++;
+        beat_marks[row + 1] = mark_in[row];
+        row_marks[row]      = mark_out[row];
+      end
       queue_frame(beats, beat_marks, row_marks, model);
       delay_beat(1, 300);
       delay_beat(0, 300);
       wait_drained();
       wait_cycles(50);
 
-      latency = int'(mark_cycle[mark_out] - mark_cycle[mark_in]) - LATENCY_INPUT_STAGES - LATENCY_OUTPUT_STAGES;
-      note($sformatf("latency trial %0d: row end taken at cycle %0d, first run out at %0d, %0d cycles",
-                     trial, mark_cycle[mark_in], mark_cycle[mark_out], latency));
-      if (latency > worst) begin
-        worst = latency;
+      for (int row = 0; row < 2; row++) begin
+        int latency = int'(mark_cycle[mark_out[row]] - mark_cycle[mark_in[row]]) - stages[row] - LATENCY_OUTPUT_STAGES;
+        note($sformatf("latency trial %0d, leaves %0d and %0d, output row %0d: row end taken at cycle %0d, first run out at %0d, %0d cycles",
+                       trial, leaf, leaf + 1, row, mark_cycle[mark_in[row]], mark_cycle[mark_out[row]], latency));
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("first-run latency of output row %0d through leaves %0d and %0d is %0d cycles, over %0d",
+                         row, leaf, leaf + 1, latency, LATENCY_LIMIT));
+        end
+        if (latency > worst) begin
+          worst = latency;
+        end
       end
     end
     $display("FIGURE first_run_latency_cycles %0d", worst);
@@ -271,6 +301,37 @@
       run_sequence(setups, frames);
       wait_drained();
       check_errors($sformatf("after random batch %0d", batch));
+    end
+
+    // The output buffer fills while rout_ready is low, then drains slowly
+    begin
+      setup_t    setup = new_setup(1'b0, 16384, 3, 1, 14);
+      run_list_t image[$];
+      longint    taken;
+
+      for (int k = 0; k < 6; k++) begin
+        add_segment(setup, k % 3, random_range(0, 3), random_range(0, 3));
+      end
+      apply_setup(setup);
+      random_rows(16384, 24, 280, 340, 12, image);
+      progress_paused    = 1'b1;
+      source_gap_percent = 0;
+      sink_force         = 0;
+      queue_rows(image);
+      do begin
+        taken = beats_accepted;
+        wait_cycles(500);
+      end while (beats_accepted != taken);
+      if (source_queue.size() == 0) begin
+        fail("the whole frame was taken with rout_ready low, so the output buffer never filled");
+      end
+      sink_force         = -1;
+      sink_ready_percent = 10;
+      wait_cycles(8000);
+      sink_ready_percent = 60;
+      progress_paused    = 1'b0;
+      wait_drained();
+      check_errors("after the frame that filled the output buffer");
     end
   endtask
 
@@ -314,6 +375,23 @@
     setups.push_back(setup);
     frames.push_back(image);
     setup.erode = 1'b1;
+    setups.push_back(setup);
+    frames.push_back(image);
+
+    // Short segments over rows that touch both ends of the line
+    image.delete();
+    setup = new_setup(1'b1, 16384, 2, 0, 5);
+    add_segment(setup, 0, 0, 1);
+    add_segment(setup, 1, 2, 0);
+    add_segment(setup, 0, 1, 0);
+    for (int r = 0; r < 6; r++) begin
+      image.push_back(runs_of('{0, 40, 100, 200, 16300, 16383}));
+      image.push_back(runs_of('{0, 5, 16380, 16383}));
+    end
+    image.push_back(runs_of('{0, 16383}));
+    setups.push_back(setup);
+    frames.push_back(image);
+    setup.erode = 1'b0;
     setups.push_back(setup);
     frames.push_back(image);
 
@@ -572,6 +650,33 @@
       fail($sformatf("three-bank rows took %0d cycles, over 115%% of the stated %0.0f", cycles, bound_cycles));
     end
     check_errors("after the three-bank frames");
+
+    // Each leaf alone reads one bank, with the segments before it unused
+    for (int leaf = 0; leaf < MAX_SEGMENTS; leaf++) begin
+      setup_t single = new_setup(1'b0, 16384, 1, 0, 13);
+      for (int k = 0; k < leaf; k++) begin
+        add_segment(single, 7, 0, 0);
+      end
+      add_segment(single, 0, 1, 1);
+      setups.delete();
+      frames.delete();
+      image.delete();
+      random_rows(16384, 16, runs / 2 - 10, runs / 2 + 10, 24, image);
+      setups.push_back(single);
+      frames.push_back(image);
+      window_open();
+      run_sequence(setups, frames);
+      wait_drained();
+
+      bound_cycles = window_bound_cycles();
+      cycles       = last_out_cycle - window_first_in;
+      note($sformatf("leaf %0d alone: %0d candidates in %0d cycles, the stated rate gives %0.0f",
+                     leaf, window_candidates, cycles, bound_cycles));
+      if (real'(cycles) > 1.15 * bound_cycles) begin
+        fail($sformatf("rows read by leaf %0d alone took %0d cycles, over 115%% of the stated %0.0f", leaf, cycles, bound_cycles));
+      end
+    end
+    check_errors("after the single-leaf frames");
   endtask
 
   // ==========================================================================
@@ -783,6 +888,41 @@
     shadow_write(REG_LAST_COLUMN, value);
   endtask
 
+  // With test_mode high the pin resets the core without the synchronizer,
+  // here in mid-traffic. The fabric is held in reset first, because test_mode
+  // also moves the fabric registers onto clk.
+  task automatic core_reset_in_test_mode();
+    realtime fall;
+    realtime core_fall;
+
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    fall   = $realtime;
+    frst_n = 1'b0;
+    wait_cycles(1);
+    #(DRIVE_DELAY_NS);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    #(DRIVE_DELAY_NS);
+    rst_n     = 1'b0;
+    core_fall = $realtime;
+    repeat (8) begin
+      @(posedge clk);
+      if (rin_ready !== 1'b0 || rout_valid !== 1'b0) begin
+        fail($sformatf("rin_ready %b, rout_valid %b during a core reset in test mode", rin_ready, rout_valid));
+      end
+    end
+    #(DRIVE_DELAY_NS);
+    test_mode = 1'b0;
+    wait_until(core_fall + CORE_RESET_NS);
+    rst_n = 1'b1;
+    release_fabric_reset(fall);
+    progress_paused = 1'b1;
+    wait_cycles(100);
+    progress_paused = 1'b0;
+    bring_up();
+  endtask
+
   task automatic test_core_reset();
     setup_t    setup = new_setup(1'b0, 16384, 3, 1, 5);
     setup_t    first_setup = new_setup(1'b1, 4000, 2, 0, 2);
@@ -865,6 +1005,23 @@
     queue_rows(image);
     wait_drained();
     check_errors("after the core resets");
+
+    // Core reset in test mode with a frame half taken
+    image.delete();
+    random_rows(16384, 6, 20, 60, 40, image);
+    queue_rows(image);
+    total = source_queue.size();
+    while (source_queue.size() > total / 2) begin
+      @(posedge clk);
+    end
+    core_reset_in_test_mode();
+    apply_setup(setup);
+    reg_write(REG_CTRL, 32'h3);
+    image.delete();
+    random_rows(16384, 6, 20, 60, 40, image);
+    queue_rows(image);
+    wait_drained();
+    check_errors("after the core reset in test mode");
   endtask
 
   // ==========================================================================
@@ -1175,6 +1332,33 @@
     reg_write(REG_MODE, 32'h0);
   endtask
 
+  // A read of the ID first leaves its word in the response path, so a read
+  // answered before its data is ready shows up as the ID
+  task automatic segment_read_against_first_beat(int delay_cycles);
+    int        slot     = int'(shadow_element[19:16]);
+    int        index    = delay_cycles % MAX_SEGMENTS;
+    ahb_op     op       = new(1'b0, REG_SEGMENT, '0);
+    bit [31:0] expected = shadow_store[slot * SLOT_WORDS + index];
+    bit [31:0] value;
+    run_list_t image[$];
+
+    op.addr = segment_addr(slot, index);
+    reg_read(REG_ID, value);
+    ahb_pending.push_back(op);
+    wait_address_phase(op);
+    image.push_back(runs_of('{10, 20, 40, 50}));
+    queue_rows(image);
+    source_queue[source_queue.size() - 2].delay = delay_cycles;
+    while (!op.done) begin
+      @(posedge clk);
+    end
+    if (op.error || op.rdata !== expected) begin
+      fail($sformatf("SEGMENT[%0d] read %0d cycles before a first beat: %s with 0x%08x, expected 0x%08x",
+                     slot * SLOT_WORDS + index, delay_cycles, op.error ? "ERROR" : "OKAY", op.rdata, expected));
+    end
+    wait_drained();
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] words[STORE_WORDS];
@@ -1401,6 +1585,12 @@
     note($sformatf("MODE write against a first beat: old mode in %0d frames, new in %0d", old_seen, new_seen));
     if (old_seen == 0 || new_seen == 0) begin
       fail("the sweep of a MODE write against a first beat did not see both outcomes");
+    end
+
+    // SEGMENT reads around the first beat of a frame, so that some meet the element load
+    apply_setup(setup);
+    for (int delay = 0; delay <= 30; delay++) begin
+      segment_read_against_first_beat(delay);
     end
     check_errors("after the register checks");
   endtask
