@@ -33,6 +33,12 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/bench
 
+# The testbench with coverage and mutants, from the RTL freeze on
+.PHONY: verify-signoff
+verify-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/verify
+
 # Constraints and taps on the placed layout
 early-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_RESULTS)/3_place.def \
@@ -69,7 +75,7 @@ route-gate:
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the closing line counts the steps that passed
-CI_STEPS := lock bench-signoff synth eq-synth synth-ihp eq-ihp port-sim port-sim-bad \
+CI_STEPS := lock verify-signoff synth eq-synth synth-ihp eq-ihp port-sim port-sim-bad \
             place check-layout check-layout-bad flow-slack early-signoff \
             cts route-gate eq-flow eq-flow-bad scan-shift scan-shift-bad xprop xprop-bad
 

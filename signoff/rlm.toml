@@ -127,6 +127,58 @@ name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its characterized range, which no cell of the kit can drive"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Functional mode holds scan_en low, so the fabric chain's last flop drives
+# scan_out only while shifting on the single test clock
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_bridge.*"]
+to     = ["scan_out"]
+reason = "scan chain output of the fabric chain, read only in shift mode, where clk clocks both domains"
+
+# Request and acknowledge of the AHB crossing
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.acknowledge", "u_ahb_bridge.request"]
+reason = "four-phase handshake levels, each through a two-stage synchronizer in the receiving domain"
+
+# Core reset, asserted asynchronously and released on clk
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "outside pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+# Core reset state into the fabric domain
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+reason = "the synchronized core reset clears the core registers and reaches the bridge's fabric side only through its core state synchronizer"
+
+# Words held while their handshake level is raised
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.held_addr", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_write"]
+reason = "address, write data and direction are loaded only while the synchronized acknowledge is low and held while the request is raised; the core samples them once it has seen the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.response_error", "u_ahb_bridge.response_rdata"]
+reason = "response and read data are held while the acknowledge is raised; the fabric side takes them once it has seen the acknowledge"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_burst", "ahb_mastlock", "ahb_prot", "ahb_trans[0]", "rin_data[28]"]
+reason = "every transfer is a single 32-bit register access answered on its own, so burst, lock and protection are not used, and sequential and non-sequential transfers are treated alike; bit 28 of the run input word is reserved and ignored"
+
+# ------------------------------------------------------------------------------
 # Coverage and mutants
 # ------------------------------------------------------------------------------
 
