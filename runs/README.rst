@@ -14,7 +14,9 @@ the layout variant (``PNR_VARIANT``) under ``build/flow/``, except that the
 16-leaf trial ran as variant ``base``. The trial placements of the second
 macro arrangement (arr1b, arr1s2, arr2s2, arr2a, arr1r, arr2b and arr2d) are
 recorded in ``arr2.rst``. Runs rr to fz12e are recorded in ``strips.rst``
-and run freeze, which fixed the outline, in ``freeze.rst``.
+and run freeze, which fixed the outline, in ``freeze.rst``. Run arr3 and its
+trials e1 to e25, with a third macro arrangement that is not yet on the main
+line, are recorded in ``arr3.rst``.
 
 1. Runs
 =======
@@ -74,6 +76,8 @@ fz12      2026-12-24  none     11      placement     -0.21   -0.32      n/a    4
 fz12r     2026-12-24  696d4e1  11      placement     -0.23   -0.38      n/a    54,607 *  n/a  120,263  55.6
 fz12e     2026-12-24  none     11      placement     -0.60   -2.13      n/a    51,413 *  n/a  120,380  55.8
 freeze    2026-12-24  c07dda6  11      clock tree,   +0.46   0.00       +0.15  51,642 *  n/a  120,169  55.5
+                                       global route
+arr3      2026-12-24  none     11      clock tree,   +0.56   0.00       +0.15  8,757 *   n/a  117,172  54.3
                                        global route
 ========  ==========  =======  ======  ============  ======  =========  =====  ========  ===  =======  =====
 

@@ -31,7 +31,8 @@ not been reached.
 The targets of the specification are listed below against the latest
 measured figure. The figures come from the runs named in the table, made on
 commit `c07dda6` (run freeze, the RTL of `0d78b2c`), `9018d7b` (port check by
-simulation) and `cad163b` (testbench), with records in `runs/`. Timing figures
+simulation) and `afbf548` (testbench, coverage and mutants through the
+sign-off command), with records in `runs/`. Timing figures
 are the flow's estimates on placement parasitics, not sign-off results, and
 rest on the typical-only SRAM views.
 
@@ -48,6 +49,7 @@ rest on the typical-only SRAM views.
 | Static IR drop | 3 % per rail, 10 mW per SRAM | 0.51 % on VDD, edge feed, 16-leaf trial, estimate | leaves16 | Open |
 | Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 | bench workload | Met in RTL simulation |
 | First-run latency | at most 10 cycles | 10 | bench latency | Met in RTL simulation |
+| Testbench | every run passes, 90 % coverage, mutant bars | 12 of 12 runs, 100 % of lines and branches, 28 of 30 and 17 of 20 mutants | verify-signoff | Met in RTL simulation |
 | Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists and the netlist after the clock tree proved equal | eq-synth, eq-ihp, eq-flow | Met |
 | Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | portcheck | Met |
 | Routing, DRC, LVS, antennas | clean | Global route overflows by 51,642 tracks after the clock tree; not routed | freeze | Open |
@@ -74,10 +76,16 @@ short:
   strips can take little, and the pinch between the element store and B8 is
   worst. The floorplan must change before the layout routes at 56 %, so
   detailed routing, antenna repair, fill, GDS, the hand-off views and the
-  sign-off run in both modes are not done.
+  sign-off run in both modes are not done. A third macro arrangement, with
+  B8 over the element store at the west end and the read registers and
+  pixel stages held at their pins through global placement, brought the
+  estimate after the clock tree down to 8,757 tracks in a trial
+  (`runs/arr3.rst`), but is not yet in the flow.
 - Setup slack at placement is -0.21 ns, within 5 % of the period but not
   met; after the clock tree the flow reads +0.46 ns on placement parasitics.
-- Coverage and mutants are not yet part of the integration run.
+- The bench has not been run on the netlists (the sign-off command's gate
+  simulation), and the equivalence of the layout netlist with the
+  synthesized one has not been judged by the sign-off command.
 - The SDC sets no clock-path slew limit, so no clock slew script is needed;
   flat timing across a hierarchy is not needed while the design has one
   level.
@@ -85,8 +93,8 @@ short:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the lock and design checks and the testbench through the
-sign-off command, synthesis of both kits and their equivalence with the RTL,
+needs. It runs the lock and design checks and the testbench with coverage
+and mutants through the sign-off command, synthesis of both kits and their equivalence with the RTL,
 the port check by simulation and its failing copy, placement at full size,
 the layout check and its failing case, the slack gate against
 `signoff/pending`, the early sign-off run on the placed layout, the clock
