@@ -5,25 +5,32 @@
 
 # The macro data arrives after the falling edge, so each read register has
 # half a period. Global placement pulls the row-bank registers towards the
-# crossbar, up to 2 mm away. Every register bit, the cell driving its data
-# input and the buffers on the macro data net are therefore moved under their
-# data output pin here, ahead of repair and legalization. The full-period path
-# from the register onwards takes the wire. The output FIFO's read registers
-# stay where the placer puts them: moved into the middle channel, they drew
-# more wires across the FIFO macros (run fz12r).
+# crossbar, up to 2 mm away, and the FIFO registers into the strips on the far
+# side of their macro. Every register bit, the cell driving its data input and
+# the buffers on the macro data net are therefore moved under their data
+# output pin here, ahead of repair and legalization. The full-period path from
+# the register onwards takes the wire.
+#
+# The scan stitch runs this file ahead of global placement as well, and global
+# placement then holds the cells where they are put. Otherwise the crossbar
+# and the FIFO output stage are placed around registers that move away later.
 set block [ord::get_db_block]
+set status [expr {[info exists ::hold_pin_cells] && $::hold_pin_cells ? "FIRM" : "PLACED"}]
 
 # ------------------------------------------------------------------------------
 # Registers by macro and bit
 # ------------------------------------------------------------------------------
 
-# Row bank k keeps bit b in g_bank[k].read_register[b]
+# Row bank k keeps bit b in g_bank[k].read_register[b], and the FIFO keeps
+# bank k bit b in read_register[32 k + b]
 # The flow sources this file inside a procedure, so the table is global
 array set ::read_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_row_banks/g_bank\\?\[([0-9]+)\\?\]\.read_register\\?\[([0-9]+)\\?\]} $name -> bank bit]} {
     lappend ::read_registers(u_row_banks,$bank,$bit) $inst
+  } elseif {[regexp {^u_output_buffer/read_register\\?\[([0-9]+)\\?\]} $name -> index]} {
+    lappend ::read_registers(u_output_buffer,[expr {$index / 32}],[expr {$index % 32}]) $inst
   }
 }
 
@@ -32,7 +39,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # $unit macros read on pin $pin
-proc move_read_registers {block unit pin} {
+proc move_read_registers {block unit pin status} {
   set dbu [$block getDbUnitsPerMicron]
 
   # Clear of the row halo, two rows deep so that neighbouring bits do not meet
@@ -103,7 +110,7 @@ proc move_read_registers {block unit pin} {
 
       foreach cell $cells {
         $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
+        $cell setPlacementStatus $status
         incr moved
       }
     }
@@ -111,8 +118,18 @@ proc move_read_registers {block unit pin} {
   return $moved
 }
 
-set moved [move_read_registers $block u_row_banks dout0]
-if {$moved < 9 * 32} {
-  utl::error FLW 921 "Moved $moved cells, expected at least [expr {9 * 32}] read registers."
+set row_moved  [move_read_registers $block u_row_banks dout0 $status]
+set fifo_moved [move_read_registers $block u_output_buffer dout1 $status]
+if {$row_moved < 9 * 32 || $fifo_moved < 4 * 32} {
+  utl::error FLW 921 "Moved $row_moved row-bank and $fifo_moved FIFO cells, expected at least\
+    [expr {9 * 32}] and [expr {4 * 32}] read registers."
 }
-puts "Moved $moved read register cells beside their macro pins"
+puts "Moved $row_moved row-bank and $fifo_moved FIFO read register cells beside their macro pins"
+
+# ------------------------------------------------------------------------------
+# Pixel stages
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] pixel_stages.tcl]
+set pixel_moved [place_pixel_stages $block $status]
+puts "Moved $pixel_moved pixel stage flops beside their pins"

@@ -26,6 +26,12 @@ if {$unplaced > 0} {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+# Read registers and pixel stages go beside their pins before the chains are
+# ordered, and global placement holds them there
+set ::hold_pin_cells 1
+source [file join [file dirname [info script]] read_registers.tcl]
+set ::hold_pin_cells 0
+
 # ------------------------------------------------------------------------------
 # Helpers
 # ------------------------------------------------------------------------------
