@@ -48,11 +48,12 @@ export FLOORPLAN_PLACED_GROWTH  = 1.36
 export FLOORPLAN_UTILIZATION    = 0.56
 export FLOORPLAN_ASPECT         = 1.5
 
-# Macro arrangement, judged at global route in runs arr1 and arr2
+# Macro arrangement, judged at global route in runs arr1, arr2 and arr3
 #   1  B8 one side channel east of the element store, port-0 controls west
 #   2  B8 centred between the element store and the pixel gap, controls
 #      east, and the west ports centred on the control strip
-export MACRO_ARRANGEMENT ?= 2
+#   3  B8 over the element store at the west end, under B0, controls east
+export MACRO_ARRANGEMENT ?= 3
 
 # Arrangement in um
 export CORE_MARGIN_MIN = 15
@@ -63,18 +64,24 @@ export FIFO_CHANNEL    = 50
 export SRAM_TOP_PITCH  = 6.9
 export SRAM_TOP_OFFSET = 0.8
 
+# Strips above and below the west column of arrangement 3, in um
+export COLUMN_EDGE_STRIP = 35
+
 # Rows kept clear of each macro, side and top. The halos are made by cutting
 # rows, so the macro placer, which only meets fixed macros, adds no blockages.
 export MACRO_ROW_HALO   = 10 5.44
 export MACRO_PLACE_HALO = 0 0
 
 # Placement density in percent aimed at in the row ends, the pixel gaps and
-# the FIFO strips with the middle channel. The strips are kept nearly empty:
-# their only wide opening is the 108 um at their west end, and cells placed
-# in them added more wires through it than it holds (runs strip25 to fz20).
+# the FIFO strips with the middle channel. The FIFO figure holds only the
+# output buffer and the port-0 cells of B2, B3, B6 and B7, since every other
+# cell that the placer puts there drags its wires over the FIFO macros.
 export ROW_END_DENSITY    = 8
 export PIXEL_GAP_DENSITY  = 13
 export FIFO_STRIP_DENSITY = 12
+
+# Spacing of the west ports in met3 tracks
+export WEST_PIN_TRACKS = 2
 
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl

@@ -128,10 +128,21 @@ set b8_y [expr {$b8_y + [top_shift [expr {$b8_y + $bank_height}] $top_pitch $top
 # the control strip, and the crossbar, which drives those controls, is drawn
 # into the pinch. Arrangement 2 turns the controls east, towards the
 # crossbar, and centres B8 between the element store and the pixel gap.
+# Arrangement 3 stacks B8 over the element store under B0, so that the band
+# east of them is one open field. Their outer strips hold only the port-0
+# cells of B0 and B4, and the strip between them is widened to match.
 set arrangement $::env(MACRO_ARRANGEMENT)
 if {$arrangement == 1} {
   set b8_x      [expr {$row_x0 + $store_width + $side}]
   set b8_orient R0
+} elseif {$arrangement == 3} {
+  set edge    $::env(COLUMN_EDGE_STRIP)
+  set store_y [expr {$band_y0 + $edge}]
+  set store_y [expr {$store_y + [top_shift [expr {$store_y + $store_height}] $top_pitch $top_offset]}]
+  set b8_y    [expr {$band_y1 - $edge - $bank_height}]
+  set b8_y    [expr {$b8_y + [top_shift [expr {$b8_y + $bank_height}] $top_pitch $top_offset]}]
+  set b8_x      $row_x0
+  set b8_orient MY
 } else {
   set pixel_x0  [expr {$row_x1 + $bank_width}]
   set b8_x      [expr {($row_x0 + $store_width + $pixel_x0 - $bank_width) / 2.0}]
@@ -227,5 +238,6 @@ foreach inst [concat $row_banks $stores $fifo_banks] {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-puts [format "  row end %.2f um, band strips %.2f um, FIFO channel %.2f um, %d channel mouths" \
-  $row_end $strip [expr {$upper_y - $lower_y - $bank_height}] $mouths]
+puts [format "  row end %.2f um, band strips %.2f, %.2f and %.2f um, FIFO channel %.2f um, %d channel mouths" \
+  $row_end [expr {$store_y - $band_y0}] [expr {$b8_y - $store_y - $store_height}] \
+  [expr {$band_y1 - $b8_y - $bank_height}] [expr {$upper_y - $lower_y - $bank_height}] $mouths]

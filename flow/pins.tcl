@@ -122,12 +122,13 @@ set west_ports [concat \
   rin_valid rin_ready [ports_of $block rin_data] \
   [ports_of $block scan_out]]
 
-# Arrangement 1 centres the ports on the core. Arrangement 2 centres them on
-# the longest stretch of the band's west end that no macro faces, which is
-# where the control strip sits, so that no port wire has to run round the
-# element store.
+# Arrangement 1 centres the ports on the core. Arrangements 2 and 3 centre
+# them on the longest stretch of the band's west end that no macro faces,
+# which is where the control strip sits, so that no port wire has to run round
+# the element store. Arrangement 3 sets them two tracks apart, so that most of
+# them face the strip between B8 and the element store.
 set west_centre [expr {($core_y0 + $core_y1) / 2.0}]
-if {$::env(MACRO_ARRANGEMENT) == 2} {
+if {$::env(MACRO_ARRANGEMENT) >= 2} {
   set band_y0 $core_y0
   set band_y1 $core_y1
   set west_macros {}
@@ -153,7 +154,7 @@ if {$::env(MACRO_ARRANGEMENT) == 2} {
   }
 }
 
-set west_pitch [expr {4 * $horizontal_pitch}]
+set west_pitch [expr {$::env(WEST_PIN_TRACKS) * $horizontal_pitch}]
 set west_span  [expr {([llength $west_ports] - 1) * $west_pitch}]
 set west_top   [track [expr {$west_centre + $west_span / 2.0}] $horizontal_offset $horizontal_pitch]
 for {set i 0} {$i < [llength $west_ports]} {incr i} {
