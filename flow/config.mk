@@ -40,10 +40,10 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # ------------------------------------------------------------------------------
 
 # Placed cell area in um2 that sizes the outline, fixed at the RTL freeze
-# from the placement of run strip35. Empty takes the netlist and scan flop
+# from the placement of run arr3. Empty takes the netlist and scan flop
 # area times the growth through placement and repair that the trial
 # placement measured.
-export FLOORPLAN_CELL_AREA     ?= 1007000
+export FLOORPLAN_CELL_AREA     ?= 976000
 export FLOORPLAN_PLACED_GROWTH  = 1.36
 export FLOORPLAN_UTILIZATION    = 0.56
 export FLOORPLAN_ASPECT         = 1.5

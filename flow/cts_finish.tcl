@@ -25,7 +25,7 @@ proc tree_leaves {root} {
         if {![$sink isInputSignal] || [[$cell getMaster] isBlock]} {
           continue
         }
-        if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
+        if {[regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master]} {
           foreach pin [$cell getITerms] {
             if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
               lappend next [$pin getNet]
