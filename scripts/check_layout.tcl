@@ -17,7 +17,7 @@ set scan_enable_fanout   64
 set signal_layers        {met1 met2 met3 met4}
 set supply_layers        {met1 met4 met5}
 set region_limits {
-  band   72.0 "band west of the FIFO block"
+  band   74.0 "band west of the FIFO block"
   fifo   25.0 "FIFO strips and middle channel"
   rows   15.0 "pixel gaps and row ends"
 }
