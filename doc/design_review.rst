@@ -134,8 +134,10 @@ The serious findings are listed below.
        plan's figures, and the global-route congestion map, both in run arr1.
        Open: the FIFO strips were found to route badly when filled, because
        their only wide opening is 108 um (runs rr to fz12), so the plan now
-       keeps them near 12 % and the band holds 73 % (run freeze), which still
-       overflows in global routing
+       keeps them near 12 % and the band holds 73 %. A third arrangement,
+       with B8 over the element store, cut the global-route overflow after
+       the clock tree from 51,642 to 16,242 tracks (runs freeze and arr3f),
+       which still stops detailed routing
    * - R10
      - With a 150 um pixel gap a macro row needs 2,912 um, which fits the
        3:2 outline at 56 % only for a placed cell area of 0.99 mm2 or more.

@@ -826,17 +826,19 @@ A (mm2)        Core area (mm2)   Width (um)   Height (um)   Band (um)
 1.00           5.676             2,918        1,945         1,112
 1.10           5.854             2,963        1,976         1,142
 1.20           6.033             3,008        2,005         1,172
-1.007          5.688             2,925        1,945         1,108
+0.976          5.633             2,904        1,939         1,101
 =============  ================  ===========  ============  ==============
 
 The band is the core height less the two macro rows of 416.54 um. The
 customer's estimate of about 6.1 mm2 rests on 4.1 mm2 of macros and the same
 cell area.
 
-The outline was fixed at the RTL freeze from the placed cell area of run
-strip35, A = 1.007 mm2 (last row of the table). The core is 2,924.68 x
-1,944.80 um at (15.18, 16.32) um, and the die is 2,955.04 x 1,977.44 um, or
-5,843,414 um2.
+The outline was fixed at the RTL freeze from the placed cell area of the
+third macro arrangement (section 9.3), A = 0.976 mm2 (last row of the
+table). The core is 2,904.44 x 1,939.36 um at (15.18, 16.32) um, and the die
+is 2,934.80 x 1,972.00 um, or 5,787,426 um2. A first freeze at 1.007 mm2 of
+the second arrangement was replaced, because the third one needs less repair
+and left that outline at 54.3 %.
 
 9.2 Macro rows
 --------------
@@ -869,9 +871,9 @@ The band between the macro rows holds, from west to east:
 
 1. A control strip with the run input and AHB pins, the row writer, the
    bridge and the register file.
-2. The element store, low at the west end with port 0 up, and bank B8,
-   high and centred between the store and the pixel gap, with port 0 down
-   and its port-0 controls facing east towards the crossbar.
+2. Bank B8 (MY) stacked over the element store (MX) directly under B0, with
+   their port-0 edges facing one strip of about 225 um that also faces the
+   west ports.
 3. The crossbar and the leaves, near the centroid of the nine banks' port-0
    pins (about x = 1,340 um).
 4. The merge tree, then the coalescer.
@@ -884,6 +886,16 @@ channel that opens onto the east edge, where the output stage and the
 leaves above and below. The read address pins are on the east short edges of
 the FIFO macros and are reached through the side channels.
 
+The strips above and below the west stack are about 35 um wide and hold
+only the port-0 cells of B0 and B4. The band east of the stack is one open
+field up to the FIFO block, with no macro corners to pinch it. In the second
+arrangement B8 stood high in the middle of the band and the element store
+low at the west end, and the crossbar was drawn into the pinch between their
+corners, the worst spot of the global route (run freeze). The read registers
+of all 13 banks and the pixel stages are placed beside their pins before
+global placement and held there, so that the crossbar and the FIFO output
+stage are placed around them.
+
 A channel is either at most 10 um wide, for routing only and without rows, or
 at least 30 um wide. Rows narrower than 14 um beside a macro get no tap cells.
 
@@ -892,7 +904,7 @@ at least 30 um wide. Rows narrower than 14 um beside a macro get no tap cells.
 
 The free regions and their planned placed density at A = 1.1 mm2 are listed
 below, with 12.9 um2 per cell, together with the density measured at the
-frozen outline (run freeze).
+frozen outline (run arr3f).
 
 .. list-table::
    :header-rows: 1
@@ -904,20 +916,20 @@ frozen outline (run freeze).
      - Planned density
      - Measured density
    * - Band west of the FIFO block, less B8 and the element store
-     - 1.24
+     - 1.21
      - Control strip, row writer, crossbar, leaves, merge tree, coalescer
      - 74 %
      - 73.4 %
    * - FIFO strips and middle channel
-     - 0.39
+     - 0.38
      - FIFO write and read logic, output stage
      - 25 %
-     - 18.2 %
+     - 17.0 %
    * - Pixel gaps and row ends
-     - 0.17
+     - 0.16
      - Pixel stages, port-1 ties
-     - 12 %
-     - 10.2 %
+     - 15 %
+     - 14.3 %
 
 The first plan put the tree's upper levels, the coalescer and the output
 stage into the FIFO strips and held both large regions near 64 %. Each strip
@@ -1065,15 +1077,15 @@ Figure                                     Value         Source
 Cells after synthesis                      79,405        Synthesis, section 2
 ``LEAVES``                                 11            Trial placements,
                                                          section 2
-Placed cells                               120,169       Placement, run
-                                                         freeze
+Placed cells                               116,678       Placement, run
+                                                         arr3f
 First-run latency L                        10            RTL simulation,
                                                          section 4
-Placed standard-cell area A                1.007 mm2     Run strip35
-Outline (die)                              2,955.04 x    Section 9.1
-                                           1,977.44 um
-Utilization                                55.5 %        Run freeze
-Region densities                           73 / 18 / 10  Run freeze,
+Placed standard-cell area A                0.976 mm2     Run arr3
+Outline (die)                              2,934.80 x    Section 9.1
+                                           1,972.00 um
+Utilization                                55.8 %        Run arr3f
+Region densities                           73 / 17 / 14  Run arr3f,
                                            %             section 9.4
 Worst node loop path at ss                 pending       Placed timing
 Logic power on the sustained workload      pending       Power analysis

@@ -15,8 +15,8 @@ the layout variant (``PNR_VARIANT``) under ``build/flow/``, except that the
 macro arrangement (arr1b, arr1s2, arr2s2, arr2a, arr1r, arr2b and arr2d) are
 recorded in ``arr2.rst``. Runs rr to fz12e are recorded in ``strips.rst``
 and run freeze, which fixed the outline, in ``freeze.rst``. Run arr3 and its
-trials e1 to e25, with a third macro arrangement that is not yet on the main
-line, are recorded in ``arr3.rst``.
+trials e1 to e25, with a third macro arrangement, and run arr3f, which brought it into the
+flow and sized the outline for it, are recorded in ``arr3.rst``.
 
 1. Runs
 =======
@@ -78,6 +78,8 @@ fz12e     2026-12-24  none     11      placement     -0.60   -2.13      n/a    5
 freeze    2026-12-24  c07dda6  11      clock tree,   +0.46   0.00       +0.15  51,642 *  n/a  120,169  55.5
                                        global route
 arr3      2026-12-24  none     11      clock tree,   +0.56   0.00       +0.15  8,757 *   n/a  117,172  54.3
+                                       global route
+arr3f     2026-12-24  cec0666  11      clock tree,   +0.68   0.00       +0.15  16,242 *  n/a  116,678  55.8
                                        global route
 ========  ==========  =======  ======  ============  ======  =========  =====  ========  ===  =======  =====
 

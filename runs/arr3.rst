@@ -136,12 +136,31 @@ put the 160 pixel wires into a gap that the output buffer also needs.
 4. Open points
 ==============
 
-The trial scripts are not on the main line yet. With the outline sized again
-for the smaller placed area of arrangement 3 (``FLOORPLAN_CELL_AREA`` =
-976,000 um2, so that utilization comes back to 56 %), the clock tree stage
-stopped in ``flow/cts_finish.tcl`` (FLW-0930, no tree leaf found for the
-SRAM clock pins), and the cause has not been found. Arrangement 3 is the
-next floorplan to bring in, once that stage and CI pass on it.
+The trial scripts are now in the flow (commits 3498b8b to cec0666), with
+arrangement 3 as the default. Its placed area is smaller, so the outline was
+sized again for it in run arr3f (``FLOORPLAN_CELL_AREA`` = 976,000 um2): die
+2,934.80 x 1,972.00 um, core 2,904.44 x 1,939.36 um at (15.18, 16.32) um.
+The clock tree stage then stopped in ``flow/cts_finish.tcl`` (FLW-0930),
+because the tree used clock inverters and delay cells that its leaf search
+did not walk through; the search now passes them. Run arr3f, from synthesis
+on 8 threads:
+
+==========================================  ===================
+Figure                                      Run arr3f
+==========================================  ===================
+Placed cells, without taps                  116,678
+Placed cell area, utilization               973,130 um2, 55.8 %
+Band, FIFO block, gaps and row ends         73.4, 17.0, 14.3 %
+WNS, TNS at placement (ns)                  -0.18, -5.63
+Setup, hold after the tree (ns)             +0.68, +0.15
+Overflow after the tree (tracks)            16,242
+Wire length after the tree (m)              8.35
+==========================================  ===================
+
+The smaller core makes the band denser than in run arr3, and the overflow
+after the tree is 16,242 tracks, against 8,757 at the larger outline and
+51,642 in run freeze. The tightest spot is the side channel between the
+FIFO columns (306 %).
 
 No run has reached detailed routing, so whether the router absorbs the
 remaining 8,500 to 19,600 tracks is not known. Utilization misses the

@@ -13,7 +13,7 @@ the same register map, stream behaviour and cycle timing, at 100 MHz.
 ![Placed layout](doc/rlm_placed.png)
 
 The picture shows placed cell density around the 14 macros at the frozen
-outline, run freeze (made by `make layout-picture doc-picture`).
+outline of run freeze, in the second macro arrangement (made by `make layout-picture doc-picture`).
 
 The global-route overflow of the same run after the clock tree is shown
 below, summed over met1 to met4 in 10 um tiles with the macros in grey (made
@@ -30,7 +30,7 @@ not been reached.
 
 The targets of the specification are listed below against the latest
 measured figure. The figures come from the runs named in the table, made on
-commit `c07dda6` (run freeze, the RTL of `0d78b2c`), `9018d7b` (port check by
+commit `cec0666` (run arr3f, the RTL of `3aa6aa3`), `9018d7b` (port check by
 simulation) and `afbf548` (testbench, coverage and mutants through the
 sign-off command), with records in `runs/`. Timing figures
 are the flow's estimates on placement parasitics, not sign-off results, and
@@ -38,51 +38,53 @@ rest on the typical-only SRAM views.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Worst setup slack -0.21 ns at placement (ideal clocks), +0.46 ns after the clock tree and repair, estimates | freeze | Open until routed |
-| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Met after the clock tree, estimate | freeze | Open until sign-off |
-| Scan shift | 40.0 ns on `clk` | Constrained; the shift simulation passes all 16 chains (10,105 flops) | freeze, `make scan-shift` | Open until sign-off |
-| Hold | 50 ps, also at ff | +0.15 ns after the clock tree, estimate | freeze | Open until routed |
+| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Worst setup slack -0.18 ns at placement (ideal clocks), +0.68 ns after the clock tree and repair, estimates | arr3f | Open until routed |
+| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Met after the clock tree, estimate | arr3f | Open until sign-off |
+| Scan shift | 40.0 ns on `clk` | Constrained; the shift simulation passes all 16 chains (10,105 flops) | `make scan-shift` | Open until sign-off |
+| Hold | 50 ps, also at ff | +0.15 ns after the clock tree, estimate | arr3f | Open until routed |
 | Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | In the constraints; sdc and constrained checks pass | early sign-off | Open until sign-off |
-| Outline | 3:2, 56 % utilization | Die 2,955.04 x 1,977.44 um (5,843,414 um2), 55.5 % placed | freeze | Met at placement |
-| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | freeze | Met at placement |
-| Layers | signals met1 to met4, grid met4 and met5 | Layout check passes | freeze | Met at placement |
+| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 55.8 % placed | arr3f | Met at placement |
+| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | arr3f | Met at placement |
+| Layers | signals met1 to met4, grid met4 and met5 | Layout check passes | arr3f | Met at placement |
 | Static IR drop | 3 % per rail, 10 mW per SRAM | 0.51 % on VDD, edge feed, 16-leaf trial, estimate | leaves16 | Open |
 | Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 | bench workload | Met in RTL simulation |
 | First-run latency | at most 10 cycles | 10 | bench latency | Met in RTL simulation |
 | Testbench | every run passes, 90 % coverage, mutant bars | 12 of 12 runs, 100 % of lines and branches, 28 of 30 and 17 of 20 mutants | verify-signoff | Met in RTL simulation |
 | Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists and the netlist after the clock tree proved equal | eq-synth, eq-ihp, eq-flow | Met |
 | Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | portcheck | Met |
-| Routing, DRC, LVS, antennas | clean | Global route overflows by 51,642 tracks after the clock tree; not routed | freeze | Open |
+| Routing, DRC, LVS, antennas | clean | Global route overflows by 16,242 tracks after the clock tree; not routed | arr3f | Open |
 
 The sizing parameter `LEAVES` is 11. Trial placements at 8 to 16 leaves are
 recorded in `runs/`; 11 is the count nearest 85,000 placed cells at which
 the planned macro rows fit the 56 % outline. The timing changes made since
-raised the count to 79,405 synthesized and 120,169 placed cells at the
-planned cell area (run freeze).
+raised the count to 79,405 synthesized and 116,678 placed cells at the
+planned cell area (run arr3f).
 
 The RTL was frozen at commit `0d78b2c`. The one change since, commit
 `3aa6aa3`, gates the two stream handshakes with the core reset, because the
 bench run of both resets from a random start failed without it; all twelve
-bench runs now pass. The outline follows from the placed
-cell area of run strip35 (1,007,000 um2) and is set in `flow/config.mk`.
+bench runs now pass. The outline follows from the placed cell area of the
+third macro arrangement (976,000 um2, run arr3) and is set in
+`flow/config.mk`.
 
 ## What is open
 
 The open items stand in `signoff/pending`, each with its figure and cause. In
 short:
 
-- Global routing overflows by 51,642 tracks after the clock tree. The band
-  west of the output FIFO holds 73 % of its area in cells, since the FIFO
-  strips can take little, and the pinch between the element store and B8 is
-  worst. The floorplan must change before the layout routes at 56 %, so
-  detailed routing, antenna repair, fill, GDS, the hand-off views and the
-  sign-off run in both modes are not done. A third macro arrangement, with
-  B8 over the element store at the west end and the read registers and
-  pixel stages held at their pins through global placement, brought the
-  estimate after the clock tree down to 8,757 tracks in a trial
-  (`runs/arr3.rst`), but is not yet in the flow.
-- Setup slack at placement is -0.21 ns, within 5 % of the period but not
-  met; after the clock tree the flow reads +0.46 ns on placement parasitics.
+- Global routing overflows by 16,242 tracks after the clock tree (run
+  arr3f). The third macro arrangement, with B8 over the element store at the
+  west end and the read registers and pixel stages held at their pins
+  through global placement, cut this from 51,642 tracks in the second
+  (`runs/arr3.rst`). The band west of the output FIFO still holds 73 % of
+  its area in cells, and the side channel between the FIFO columns is the
+  tightest spot. Until the route is clean, detailed routing, antenna repair,
+  fill, GDS, the hand-off views and the sign-off run in both modes are not
+  done.
+- Setup slack at placement is -0.18 ns, within 5 % of the period but not
+  met, and it varies with the placement seed (down to -1.77 ns in the
+  trials); after the clock tree the flow reads +0.68 ns on placement
+  parasitics.
 - The bench has not been run on the netlists (the sign-off command's gate
   simulation), and the equivalence of the layout netlist with the
   synthesized one has not been judged by the sign-off command.
