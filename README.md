@@ -52,7 +52,7 @@ rest on the typical-only SRAM views.
 | Testbench | every run passes, 90 % coverage, mutant bars | 12 of 12 runs, 100 % of lines and branches, 28 of 30 and 17 of 20 mutants | verify-signoff | Met in RTL simulation |
 | Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists and the netlist after the clock tree proved equal | eq-synth, eq-ihp, eq-flow | Met |
 | Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | portcheck | Met |
-| Routing, DRC, LVS, antennas | clean | Global route overflows by 16,242 tracks after the clock tree; not routed | arr3f | Open |
+| Routing, DRC, LVS, antennas | clean | Global route overflows by 13,742 tracks after the clock tree in the flow (16,242 in the estimate of run arr3f); not routed | arr3f, CI | Open |
 
 The sizing parameter `LEAVES` is 11. Trial placements at 8 to 16 leaves are
 recorded in `runs/`; 11 is the count nearest 85,000 placed cells at which
@@ -72,8 +72,9 @@ third macro arrangement (976,000 um2, run arr3) and is set in
 The open items stand in `signoff/pending`, each with its figure and cause. In
 short:
 
-- Global routing overflows by 16,242 tracks after the clock tree (run
-  arr3f). The third macro arrangement, with B8 over the element store at the
+- Global routing overflows by 13,742 tracks after the clock tree in the
+  flow's own stage (CI run of commit `cec0666`; 16,242 in the estimate of
+  run arr3f). The third macro arrangement, with B8 over the element store at the
   west end and the read registers and pixel stages held at their pins
   through global placement, cut this from 51,642 tracks in the second
   (`runs/arr3.rst`). The band west of the output FIFO still holds 73 % of
