@@ -69,3 +69,23 @@ $(PNR_RESULTS)/%.congestion.log: $(PNR_RESULTS)/%.odb flow/congestion.tcl flow/g
 	LAYOUT_ODB=$< LAYOUT_CONGESTION=$(PNR_RESULTS)/$*.congestion.rpt \
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) flow/congestion.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Wiring of the routed layout
+# ------------------------------------------------------------------------------
+
+.PHONY: route-wiring route-wiring-bad
+
+# The database is no prerequisite, so that the check never starts the flow
+route-wiring:
+	LAYOUT_ODB=$(PNR_RESULTS)/5_route.odb \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) scripts/check_wiring.tcl
+
+# The check must fail once the wire of one input net is taken away
+route-wiring-bad:
+	if LAYOUT_ODB=$(PNR_RESULTS)/5_route.odb LAYOUT_CUT_NET=rin_valid \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) scripts/check_wiring.tcl \
+	  > $(PNR_WORK)/route_wiring_bad.log 2>&1; then \
+	  echo "The wiring check passed a net without wire"; exit 1; fi
+	grep -q '^unrouted rin_valid$$' $(PNR_WORK)/route_wiring_bad.log
+	tail -n 2 $(PNR_WORK)/route_wiring_bad.log
