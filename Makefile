@@ -39,6 +39,19 @@ verify-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/verify
 
+# The whole command on the routed layout
+.PHONY: signoff-run
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(PNR_VARIANT) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/rlm
+
+# From the checkout to GDS, then the command and the project's own checks
+SIGNOFF_STEPS := synth place check-layout cts route-gate route-check final \
+                 signoff-run scan-shift xprop port-sim
+
+signoff:
+	CI_LOG_FOLDER=$(SIGNOFF_OUT)/steps scripts/ci.sh $(SIGNOFF_STEPS)
+
 # Constraints and taps on the placed layout
 early-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_RESULTS)/3_place.def \
@@ -57,18 +70,29 @@ doc-picture:
 # Flow gates
 # ----------------------------------------------------------------------------
 
-FLOW_REPORT := $(BUILD)/flow/reports/sky130hd/rlm/$(PNR_VARIANT)/3_detailed_place.rpt
+FLOW_REPORTS := $(BUILD)/flow/reports/sky130hd/rlm/$(PNR_VARIANT)
 
 # Negative slack of the flow passes only while signoff/pending holds it open
-.PHONY: flow-slack
+.PHONY: flow-slack flow-slack-final
 flow-slack:
-	scripts/check_flow_slack.sh $(FLOW_REPORT) signoff/pending
+	scripts/check_flow_slack.sh $(FLOW_REPORTS)/3_detailed_place.rpt signoff/pending
+
+flow-slack-final:
+	scripts/check_flow_slack.sh $(FLOW_REPORTS)/6_finish.rpt signoff/pending
 
 # Global routing, which passes on overflow only while signoff/pending lists it
 .PHONY: route-gate
 route-gate:
 	mkdir -p $(BUILD)/flow
 	scripts/check_route.sh $(BUILD)/flow/route_gate.log signoff/pending $(MAKE) --no-print-directory grt
+
+# Detailed routing, which passes on router violations only while
+# signoff/pending lists them, and no signal net may be left without wire
+.PHONY: route-check
+route-check:
+	$(MAKE) --no-print-directory route
+	scripts/check_drc.sh $(PNR_LOGS)/5_2_route.log $(FLOW_REPORTS)/5_route_drc.rpt signoff/pending
+	$(MAKE) --no-print-directory route-wiring
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -77,7 +101,8 @@ route-gate:
 # Every step runs, and the closing line counts the steps that passed
 CI_STEPS := lock verify-signoff synth eq-synth synth-ihp eq-ihp port-sim port-sim-bad \
             place check-layout check-layout-bad flow-slack early-signoff \
-            cts route-gate eq-flow eq-flow-bad scan-shift scan-shift-bad xprop xprop-bad
+            cts route-gate route-check route-wiring-bad final flow-slack-final \
+            eq-flow eq-flow-bad scan-shift scan-shift-bad xprop xprop-bad
 
 .PHONY: ci
 ci:

@@ -129,6 +129,7 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
-# Global routing stops on overflow, so detailed routing starts only from a
-# complete set of guides
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# Global routing goes on with overflow, and the detailed router is judged by
+# its own violations. The route gate lists the overflow of the full route.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose \
+                           -allow_congestion

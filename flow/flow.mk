@@ -95,7 +95,7 @@ LAYOUT_TOOL = LAYOUT_LEFS="$(LAYOUT_LEFS)" $(OPENROAD) -exit -no_splash
 PLACED_DEF  = $(PNR_RESULTS)/3_place.def
 
 # These read the last placement as it is and never start the flow
-.PHONY: check-layout check-layout-bad layout-picture congestion-picture
+.PHONY: check-layout check-layout-bad layout-picture routed-picture congestion-picture
 
 check-layout:
 	LAYOUT_DEF=$(PLACED_DEF) $(LAYOUT_TOOL) scripts/check_layout.tcl
@@ -114,6 +114,10 @@ check-layout-bad:
 layout-picture:
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(LAYOUT_DIR)/rlm_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_TOOL) flow/picture.tcl
+
+routed-picture:
+	LAYOUT_DEF=$(PNR_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_DIR)/rlm_routed.png \
+	  LAYOUT_ROUTED=1 QT_QPA_PLATFORM=offscreen $(LAYOUT_TOOL) flow/picture.tcl
 
 # Overflow of the last global route over the macros of the clock tree stage
 congestion-picture:

@@ -6,18 +6,31 @@
 include = "signoff/rlm.limits.toml"
 design  = "design.json"
 
+# Layout variant of the flow, base unless a trial is judged
+[vars]
+variant = "base"
+
+# The router's database format is not read here, so the layout comes as DEF
+[files]
+synth = "build/flow/results/sky130hd/rlm/$variant/1_2_yosys.v"
+def   = "build/flow/results/sky130hd/rlm/$variant/6_final.def"
+gds   = "build/flow/results/sky130hd/rlm/$variant/6_final.gds"
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
-# Row banks and output FIFO banks
+# Row banks and output FIFO banks, with the flow's abstracts that carry gate
+# areas on the inputs
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # Element store
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # ------------------------------------------------------------------------------
