@@ -3,8 +3,11 @@
 # Sign-off configuration of the RLM engine
 # ==============================================================================
 
-include = "signoff/rlm.limits.toml"
-design  = "design.json"
+include  = "signoff/rlm.limits.toml"
+design   = "design.json"
+
+# Reading the RTL of 80,000 cells flat takes over the default 15 minutes
+patience = 3
 
 # Layout variant of the flow, base unless a trial is judged
 [vars]
@@ -138,6 +141,17 @@ load_ff   = 10
 [[timing.macro_pin]]
 name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its characterized range, which no cell of the kit can drive"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Functional comparison with the chains held in capture
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement, so the synthesized netlist and the RTL tie the scan outputs low"
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
