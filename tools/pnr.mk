@@ -89,3 +89,40 @@ route-wiring-bad:
 	  echo "The wiring check passed a net without wire"; exit 1; fi
 	grep -q '^unrouted rin_valid$$' $(PNR_WORK)/route_wiring_bad.log
 	tail -n 2 $(PNR_WORK)/route_wiring_bad.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR     := $(abspath $(BUILD))/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SRAMS   := $(abspath $(BUILD))/synth/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                   $(abspath $(BUILD))/synth/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+.PHONY: handoff
+
+# The views are written from the constraints after the tree without the
+# driving cells, which name the slow library. The routed database is no
+# prerequisite, so that this never starts the flow: run make final first.
+handoff:
+	test -f $(PNR_RESULTS)/6_final.gds || { echo "No routed layout in $(PNR_RESULTS)"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_RESULTS)/6_final.gds $(HANDOFF_DIR)/rlm_top.gds
+	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/rlm_top.spef
+	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(HANDOFF_DIR)/rlm_top_views.sdc
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp constraints/rlm_common.sdc constraints/rlm_func.sdc constraints/rlm_shift.sdc $(HANDOFF_DIR)/constraints/
+	set -e; for corner in $(HANDOFF_CORNERS); do \
+	  extra=""; \
+	  if [ $$corner = ss_100C_1v60 ]; then \
+	    extra="HANDOFF_LEF=$(HANDOFF_DIR)/rlm_top.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/rlm_top.v"; \
+	  fi; \
+	  env $$extra HANDOFF_CORNER=$$corner \
+	    HANDOFF_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(HANDOFF_SRAMS)" \
+	    HANDOFF_ODB=$(PNR_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_DIR)/rlm_top_views.sdc \
+	    HANDOFF_SPEF=$(PNR_RESULTS)/6_final.spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/rlm_top_$$corner.lib \
+	    $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)
