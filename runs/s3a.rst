@@ -1,0 +1,92 @@
+.. ============================================================================
+.. s3a.rst
+.. First routed layout and first whole sign-off run
+.. ============================================================================
+
+=====================================================
+Run s3a: first routed layout and whole sign-off run
+=====================================================
+
+1. Setup
+========
+
+Commit 653898b, the flow of run arr3f, was taken from synthesis through the
+clock tree, global and detailed routing, fill and GDS as layout variant
+``s3a`` on 8 threads, on 2026-12-24. Global routing was given
+``-allow_congestion`` on the make command line, which the flow now sets
+itself (commit 930a167). The sign-off command then ran whole on the routed
+DEF, the GDS and the synthesized netlist of the variant::
+
+    signoff run signoff/rlm.toml -D variant=s3a -j 8 --out build/signoff/s3a
+
+The configuration had the ``[files]`` table of commit 930a167 and did not yet
+have the ``[[inserted]]`` entry for scan or the longer time-out.
+
+2. Layout
+=========
+
+Placement and the clock tree took 3.7 minutes, global routing with its
+repairs 5, detailed routing 10 and the finishing stage 1.2. The global route
+of the full design ended with 16,133 tracks of overflow (GRT-0096), and the
+incremental routes after repair with 8,925. The detailed router closed all of
+it::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO DRT-0198] Complete detail routing.
+
+The flow's final report read -0.97 ns of setup slack, -75.55 ns TNS, 308
+failing endpoints, no hold miss and 2,128 slew misses. Total wire length is
+6.40 m, 1.82 m on met1, 1.82 m on met2, 1.50 m on met3 and 1.26 m on met4.
+
+3. Sign-off
+===========
+
+The run took 70 minutes and ended ``SIGNOFF FAIL`` with 23 checks passed. The
+excerpt of its report is ``s3a_signoff.txt``. DRC, LVS, routing, grid, IR
+drop (0.06 %), placement, macros, crossings, structure, the bench, gate
+simulation, coverage and mutants passed. The misses are listed below with
+their cause, and the fix that followed in commits 8cebf9f and 5bed919.
+
+=================================  ===========================================  ==========================================
+Item                               Cause                                        Fix
+=================================  ===========================================  ==========================================
+equiv: 10,082 registers, 16        scan chains exist only in the layout         ``[[inserted]]`` holds ``scan_en`` at 0
+outputs differ
+rtl: no result                     reading the RTL flat ran past 15 minutes     ``patience = 3``
+antenna: 1 net                     long met4 run to a FIFO read clock pin,      diode beside each clocked SRAM clock pin
+                                   1,300 against 400, passed by the router
+electrical: port_buffers           repair took out the buffer of rout_ready     input buffers put back before routing
+electrical: 2,147 slew pins (ss)   1,400 on the scan enable tree, whose nets    tree nets repaired; 20 % slew and load
+                                   were held from repair; 700 after routing     margins
+clocks: slew 629 ps (tt),          SRAM clock pins joined straight to leaves    clock buffer at the leaf driver carries
+port skew 0.81 ns                  loaded those leaves with a long wire         the wire to each SRAM
+slack: hold in shift, -0.067 ns    fabric to core paths, false for hold in      the layout's constraints keep hold
+                                   the functional constraints that the flow     between the two clocks
+                                   repairs
+slack: output rin_ready -0.65 ns   the core reset reaches the port gate at      none yet
+                                   the end of a 15-buffer chain
+slack: setup -0.75 ns, 188 ends    row sequencer to SRAM address, FIFO read     none yet
+                                   data, leaf logic
+record                             no recorded figures yet                      recorded with the next whole run
+=================================  ===========================================  ==========================================
+
+The five worst setup paths at the slow corner in functional mode were::
+
+    u_control/u_row_sequencer/write_bank[5]  -> u_row_banks/g_bank[3] addr0[1]        -0.754
+    u_output_buffer/returned_pad             -> u_output_buffer/rout_data[36]         -0.746
+    u_core_reset/stage2                      -> rin_ready                             -0.647
+    u_read_crossbar/g_leaf[0].read_data[0]   -> g_leaf[0].u_leaf/gap_widened[6]       -0.608
+    g_leaf[0].u_leaf/next_last_column[0]     -> g_leaf[0].u_leaf/current_clip_none    -0.563
+
+With the configuration of commit 5bed919, the two logic checks were run
+again on the same layout (``--only rtl,equiv``, output
+``build/signoff/s3a-logic``). Both passed, equiv with 6 of 6 items in 2
+minutes and rtl with 6 of 6 in 29 minutes, compared with ``scan_en`` at 0
+and without the 16 scan outputs.
+
+4. Not checked
+==============
+
+DRC and LVS treat the SRAMs as black boxes. Timing through the SRAMs rests on their typical-only
+views and is an estimate. Metal density was not checked by the command.
