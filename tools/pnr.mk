@@ -19,11 +19,11 @@ SYNTH_SDC     ?= $(BUILD)/synth/rlm_top.sdc
 # Seed of global placement for repeated trials, the tool's own when empty
 PLACE_SEED    ?=
 
-# Wall time of detailed routing in seconds, after which the router stops with
+# Wall time of each detailed route in seconds, after which the router stops with
 # the violations that are left. Run s3a routed to no violation in 10
 # minutes, and the run of the flow after it still had 1,500 after 48, so CI
 # must not wait on it.
-PNR_ROUTE_SECONDS ?= 2400
+PNR_ROUTE_SECONDS ?= 1800
 
 # ------------------------------------------------------------------------------
 # Flow call
