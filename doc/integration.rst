@@ -177,19 +177,27 @@ on the sustained workload is given in section 10.
 8. Hand-off views
 =================
 
-The views below are built from the block's checkout by its Makefile.
+The views below are built from the block's checkout by its Makefile, with
+``make final handoff``, and are written to ``build/handoff/``.
 
 ===================  ============================================================
 View                 Content
 ===================  ============================================================
 GDS                  Full layout, SRAM macros included
 LEF                  Outline, pins and obstructions on met1 to met5
-Liberty              ss_100C_1v60 and ff_n40C_1v95, functional mode
+Liberty              ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, functional
+                     mode, each corner written in a session of its own
 Netlist              Routed gate-level Verilog of ``rlm_top``
-SPEF                 Parasitics with the maximum and minimum RC rules
-SDC                  One file for functional mode and one for scan shift mode
+SPEF                 Parasitics of the layout flow's extraction
+SDC                  The constraints of both modes, and the functional
+                     constraints after the clock tree from which the Liberty
+                     views are written
 Memory and gate map  Section 9 of this document
 ===================  ============================================================
+
+The Liberty views are written from constraints without driving cells, since
+those name the slow library, and with the source latency of the clocks left
+out, so that each view carries only the block's own insertion delay.
 
 The SRAM macros have typical timing views only. The block is timed with their
 delays derated to the slow corner, and every timing figure of the block's

@@ -90,3 +90,31 @@ and without the 16 scan outputs.
 
 DRC and LVS treat the SRAMs as black boxes. Timing through the SRAMs rests on their typical-only
 views and is an estimate. Metal density was not checked by the command.
+
+5. Trials that followed
+=======================
+
+Three trials ran on 4 threads while the fixes were written, none of them on a
+committed flow.
+
+* s3b turned the element store to R180, so that its port-0 address pins face
+  the band instead of the west row-end column, which carried 3,774 of the
+  congestion report's 20,710 overflow in run s3a, mostly at those pins. The
+  full global route overflowed by 19,186 tracks against 16,133, so the
+  change was dropped and the run stopped during detailed routing.
+* s3c carried the fixes of commit 8cebf9f but an earlier filter of the port
+  buffer script, which also buffered ports that drive only an inverter, a
+  delay cell or an antenna diode (202 ports). It was stopped in detailed
+  routing.
+* s3d is s3c from placement on, with the clock buffers at the SRAM clock
+  pins. Global routing gave 16,888 tracks of overflow and -2.81 ns of setup
+  slack on global-route parasitics (-0.93 ns in run s3a), worst on FIFO
+  write data and ``rout_valid``. Detailed routing went down to 25 violations
+  and then restarted again and again between 25 and 240, all in the mouth
+  of the side channel between the FIFO columns at (2,235, 960) um and at the
+  west ports. It was stopped after 95 minutes.
+
+The same layout on 8 threads (variant base, the flow of commit 8cebf9f) still
+had 1,488 violations after 48 minutes. The router's wall time is now bounded
+(commit c23df63), and the violations that are left are judged against
+``signoff/pending``.
