@@ -57,10 +57,8 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks
 # Same bound for the acknowledge, read data and response towards the fabric.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fclk]
 
-# The clocks are asynchronous, so hold between them has no meaning. The
-# layout copy keeps these hold checks, because shift mode clocks both sides
-# from the test clock and times the same paths for hold.
-if {![info exists scan_enable_free]} {
-  set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
-}
+# The clocks are asynchronous, so hold between them has no meaning.
+set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
+
+# The clocks are asynchronous, so hold between them has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]

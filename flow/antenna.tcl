@@ -7,5 +7,3 @@
 # repair works against ratios 30 % below the rule's to leave room for that.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
-source [file join [file dirname [info script]] port_buffers.tcl]
-source [file join [file dirname [info script]] clock_pin_diodes.tcl]

@@ -103,12 +103,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
 
-# Electrical repair keeps a fifth of each slew and load limit in hand, since
-# detailed routing and the router's antenna repeaters lengthen and load nets
-# after the last repair (700 slew misses besides the scan enable in run s3a)
-export SLEW_MARGIN = 20
-export CAP_MARGIN  = 20
-
 export PLACE_DENSITY          = 0.64
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -61,7 +61,6 @@ if {[llength $leaves] == 0} {
   utl::error FLW 930 "The core clock has no tree leaves to join the SRAM clock pins to."
 }
 
-set macro_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set ::macro_clock_pins {}
 foreach item $::held_clock_pins {
   lassign $item inst_name pin_name
@@ -75,27 +74,12 @@ foreach item $::held_clock_pins {
     if {$nearest eq "" || $length < $distance} {
       set nearest  $net
       set distance $length
-      set leaf_x   $x
-      set leaf_y   $y
     }
   }
-
-  # A buffer at the leaf driver carries the wire to the macro. Joined
-  # directly, that wire loaded the leaf, and its registers saw clock slews
-  # up to 630 ps at the typical corner and arrivals 0.8 ns late (run s3a).
-  set index  [llength $::macro_clock_pins]
-  set buffer [odb::dbInst_create $block $macro_clock_master "sram_clock_buffer_$index"]
-  set wire   [odb::dbNet_create $block "sram_clock_$index"]
-  $wire setSigType CLOCK
-  [$buffer findITerm A] connect $nearest
-  [$buffer findITerm X] connect $wire
-  $iterm connect $wire
-  $buffer setLocation $leaf_x $leaf_y
-  $buffer setPlacementStatus PLACED
+  $iterm connect $nearest
   lappend ::macro_clock_pins $iterm
 }
-global_connect
-puts "Joined [llength $::macro_clock_pins] SRAM clock pins through buffers to the nearest of [llength $leaves] tree leaves"
+puts "Joined [llength $::macro_clock_pins] SRAM clock pins to the nearest of [llength $leaves] tree leaves"
 
 # ------------------------------------------------------------------------------
 # Repair after the tree

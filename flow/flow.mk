@@ -40,7 +40,7 @@ PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flo
                     flow/pixel_stages.tcl flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 CTS_SCRIPTS       = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl
-ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/antenna.tcl flow/clock_pin_diodes.tcl
+ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/antenna.tcl
 
 .PHONY: floorplan place congestion cts cts-congestion grt route final
 
