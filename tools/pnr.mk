@@ -19,12 +19,6 @@ SYNTH_SDC     ?= $(BUILD)/synth/rlm_top.sdc
 # Seed of global placement for repeated trials, the tool's own when empty
 PLACE_SEED    ?=
 
-# Wall time of each detailed route in seconds, after which the router stops with
-# the violations that are left. Run s3a routed to no violation in 10
-# minutes, and the run of the flow after it still had 1,500 after 48, so CI
-# must not wait on it.
-PNR_ROUTE_SECONDS ?= 1800
-
 # ------------------------------------------------------------------------------
 # Flow call
 # ------------------------------------------------------------------------------
@@ -41,7 +35,6 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   SDC_FILE=$(abspath $(SYNTH_SDC)) \
   $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)") \
-  DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -droute_time_limit $(PNR_ROUTE_SECONDS)" \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # With -o the flow no longer sees a new netlist, so its database goes too
