@@ -126,11 +126,6 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routing
 # ------------------------------------------------------------------------------
 
-# The detailed router cures antenna faults itself at the end of a route that
-# closes (none left in run s3a). A route that does not close gets no further
-# repair rounds, since each reran the whole route.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
