@@ -61,10 +61,10 @@ early-signoff:
 # Documents
 # ----------------------------------------------------------------------------
 
-# The committed picture is this reduced copy of the flow's picture
+# The committed pictures are reduced copies of the flow's pictures
 .PHONY: doc-picture
 doc-picture:
-	convert $(BUILD)/flow/rlm_placed.png -resize 640x -colors 48 doc/rlm_placed.png
+	convert $(BUILD)/flow/rlm_routed.png -resize 640x -colors 48 doc/rlm_routed.png
 
 # ----------------------------------------------------------------------------
 # Flow gates

@@ -115,6 +115,24 @@ committed flow.
   west ports. It was stopped after 95 minutes.
 
 The same layout on 8 threads (variant base, the flow of commit 8cebf9f) still
-had 1,488 violations after 48 minutes. The router's wall time is now bounded
-(commit c23df63), and the violations that are left are judged against
+had 1,488 violations after 48 minutes. With the router's wall time bounded
+to 30 minutes (commits c23df63 to 10f57a2) it stopped at 1,280, and the
+final extraction then refused the layout for 675 shorts (RCX-0577), so no
+GDS was written. Run base2 left out the clock-pin diodes and run s3f the
+slew margins and the shift-hold constraint; neither closed (4,159 and
+13,989 violations when stopped). The repairs of commit 8cebf9f were then
+taken back (commit 6257c7f), and their items are open again in
 ``signoff/pending``.
+
+6. Run s3e
+==========
+
+Run s3e is the flow of commit 6257c7f from synthesis on 8 threads, in a
+clean build folder. It repeats run s3a to the track: 16,133 tracks of
+global overflow and the same violation counts in the first router passes.
+With the 30-minute bound and without the antenna rounds after routing, the
+router stopped after 16 minutes at 518 violations, reported as not moving
+(DRT-9984), and the final extraction refused the layout for 391 shorts.
+Run s3a had closed in the second route of those rounds. The bound and the
+skipped rounds were taken out again (commits 206d86f and 2f8c523), and the
+route of run s3e was repeated with them.

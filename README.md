@@ -10,61 +10,62 @@ pixel bus of the sensor interface passes through the block in two stages.
 This is the sky130hd (sky130_fd_sc_hd) port of the IHP SG13G2 design, with
 the same register map, stream behaviour and cycle timing, at 100 MHz.
 
-![Placed layout](doc/rlm_placed.png)
+![Routed layout](doc/rlm_routed.png)
 
-The picture shows placed cell density around the 14 macros at the frozen
-outline of run freeze, in the second macro arrangement (made by `make layout-picture doc-picture`).
-
-The global-route overflow of the same run after the clock tree is shown
-below, summed over met1 to met4 in 10 um tiles with the macros in grey (made
-by `make congestion-picture`).
+The picture shows the signal wiring on met1 to met4 around the 14 SRAM
+macros of run s3a, the first layout routed without a router violation (made
+by `make routed-picture doc-picture`). The global-route overflow of the same
+run is shown below, summed over met1 to met4 in 10 um tiles with the macros
+in grey (made by `make congestion-picture`).
 
 ![Global-route overflow](doc/rlm_congestion.png)
 
-The block is **not signed off**. At full size it has been placed at the
-outline fixed at the RTL freeze and taken through the clock tree. Global
-routing still overflows, so detailed routing, GDS and the sign-off run have
-not been reached.
+The block is **not signed off**. It reaches GDS at full size, and the whole
+sign-off command has run on it in both modes at all three corners. Run s3a
+(flow of commit `653898b`) routed with no router violation and passed DRC,
+LVS, routing, IR drop, the bench, coverage, mutants and gate simulation, and
+equivalence with the synthesized netlist and the RTL on a second run. It
+failed on setup, output and shift-hold slack, slew, clock slew, port skew,
+one antenna net and one port buffer. Repairs of each of these in the flow
+left the layout unroutable and were taken back, so the committed flow is
+again that of run s3a, which run s3e repeats (commits `6257c7f` to `2f8c523`). The
+sign-off report is excerpted in `runs/s3a_signoff.txt`, and every miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
 The targets of the specification are listed below against the latest
-measured figure. The figures come from the runs named in the table, made on
-commit `cec0666` (run arr3f, the RTL of `3aa6aa3`), `9018d7b` (port check by
-simulation) and `afbf548` (testbench, coverage and mutants through the
-sign-off command), with records in `runs/`. Timing figures
-are the flow's estimates on placement parasitics, not sign-off results, and
-rest on the typical-only SRAM views.
+measured figure, from the sign-off run of run s3a (record in `runs/s3a.rst`),
+the port check by simulation of commit `9018d7b` and the bench runs of the
+sign-off command. Timing through the SRAMs rests on their typical-only views
+and is an estimate.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Worst setup slack -0.18 ns at placement (ideal clocks), +0.68 ns after the clock tree and repair, estimates | arr3f | Open until routed |
-| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Met after the clock tree, estimate | arr3f | Open until sign-off |
-| Scan shift | 40.0 ns on `clk` | Constrained; the shift simulation passes all 16 chains (10,105 flops) | `make scan-shift` | Open until sign-off |
-| Hold | 50 ps, also at ff | +0.15 ns after the clock tree, estimate | arr3f | Open until routed |
-| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | In the constraints; sdc and constrained checks pass | early sign-off | Open until sign-off |
-| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 55.8 % placed | arr3f | Met at placement |
-| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | arr3f | Met at placement |
-| Layers | signals met1 to met4, grid met4 and met5 | Layout check passes | arr3f | Met at placement |
-| Static IR drop | 3 % per rail, 10 mW per SRAM | 0.51 % on VDD, edge feed, 16-leaf trial, estimate | leaves16 | Open |
+| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -0.754 ns, 188 of 20,865 endpoints; output rin_ready -0.647 ns | s3a sign-off | Open |
+| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails | s3a sign-off | Open |
+| Scan shift | 40.0 ns on `clk` | Setup met; hold -0.067 ns on 5 endpoints; the shift simulation passes all 16 chains (10,105 flops) | s3a sign-off, `make scan-shift` | Open |
+| Hold | 50 ps, also at ff | Met in functional mode at all corners | s3a sign-off | Met in functional mode |
+| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | rin_ready misses by 0.647 ns; port skew 0.81 ns against 0.5 ns | s3a sign-off | Open |
+| Slew and clock slew | 0.5 ns data, 150 ps clock at tt | 2,147 data pins and 46 clock pins over | s3a sign-off | Open |
+| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 56.1 % placed | s3a sign-off, layout check | Met |
+| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | layout check | Met |
+| Layers | signals met1 to met4, grid met4 and met5 | Layout check and routing check pass | s3a sign-off | Met |
+| Static IR drop | 3 % per rail, 10 mW per SRAM | 0.06 %, fed at the met5 pins, 294 mW | s3a sign-off | Met, estimate |
+| Routing, DRC, LVS | clean | No router violation; routing, DRC and LVS pass (SRAMs as black boxes); global route overflows by 16,133 tracks before detailed routing | s3a sign-off | Met but overflow |
+| Antennas | clean | One net over (1,300 against 400 on met4) | s3a sign-off | Open |
 | Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 | bench workload | Met in RTL simulation |
 | First-run latency | at most 10 cycles | 10 | bench latency | Met in RTL simulation |
-| Testbench | every run passes, 90 % coverage, mutant bars | 12 of 12 runs, 100 % of lines and branches, 28 of 30 and 17 of 20 mutants | verify-signoff | Met in RTL simulation |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists and the netlist after the clock tree proved equal | eq-synth, eq-ihp, eq-flow | Met |
+| Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | s3a sign-off | Met |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist equal to the synthesized one and to the RTL | eq-synth, eq-ihp, s3a logic run | Met |
 | Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | portcheck | Met |
-| Routing, DRC, LVS, antennas | clean | Global route overflows by 13,742 tracks after the clock tree in the flow (16,242 in the estimate of run arr3f); not routed | arr3f, CI | Open |
 
-The sizing parameter `LEAVES` is 11. Trial placements at 8 to 16 leaves are
-recorded in `runs/`; 11 is the count nearest 85,000 placed cells at which
-the planned macro rows fit the 56 % outline. The timing changes made since
-raised the count to 79,405 synthesized and 116,678 placed cells at the
-planned cell area (run arr3f).
-
-The RTL was frozen at commit `0d78b2c`. The one change since, commit
-`3aa6aa3`, gates the two stream handshakes with the core reset, because the
-bench run of both resets from a random start failed without it; all twelve
-bench runs now pass. The outline follows from the placed cell area of the
-third macro arrangement (976,000 um2, run arr3) and is set in
+The sizing parameter `LEAVES` is 11, the count nearest 85,000 placed cells
+at which the planned macro rows fit the 56 % outline. The RTL was frozen at
+commit `0d78b2c`; the one change since, commit `3aa6aa3`, gates the two
+stream handshakes with the core reset, because the bench run of both resets
+from a random start failed without it. The outline follows from the placed
+cell area of the third macro arrangement (976,000 um2) and is set in
 `flow/config.mk`.
 
 ## What is open
@@ -72,38 +73,45 @@ third macro arrangement (976,000 um2, run arr3) and is set in
 The open items stand in `signoff/pending`, each with its figure and cause. In
 short:
 
-- Global routing overflows by 13,742 tracks after the clock tree in the
-  flow's own stage (CI run of commit `cec0666`; 16,242 in the estimate of
-  run arr3f). The third macro arrangement, with B8 over the element store at the
-  west end and the read registers and pixel stages held at their pins
-  through global placement, cut this from 51,642 tracks in the second
-  (`runs/arr3.rst`). The band west of the output FIFO still holds 73 % of
-  its area in cells, and the side channel between the FIFO columns is the
-  tightest spot. Until the route is clean, detailed routing, antenna repair,
-  fill, GDS, the hand-off views and the sign-off run in both modes are not
-  done.
-- Setup slack at placement is -0.18 ns, within 5 % of the period but not
-  met, and it varies with the placement seed (down to -1.77 ns in the
-  trials); after the clock tree the flow reads +0.68 ns on placement
-  parasitics.
-- The bench has not been run on the netlists (the sign-off command's gate
-  simulation), and the equivalence of the layout netlist with the
-  synthesized one has not been judged by the sign-off command.
-- The SDC sets no clock-path slew limit, so no clock slew script is needed;
-  flat timing across a hierarchy is not needed while the design has one
-  level.
+- Setup misses by 0.754 ns at the slow corner, and rin_ready's output path
+  by 0.647 ns, because the synchronized core reset reaches the port gate at
+  the end of a long buffer chain. Closure is the next work.
+- Slew (2,147 pins, most on the scan enable tree), clock slew and port skew
+  at leaves that also drive an SRAM clock pin, hold in shift mode on five
+  AHB-to-element-store paths, one antenna net on a FIFO read clock and one
+  input port without a buffer. Each was repaired in the flow (commit
+  `8cebf9f`), but the repaired layout no longer routed, so the repairs were
+  taken back (`runs/s3a.rst`).
+- Global routing overflows by 16,133 tracks before detailed routing, which
+  the detailed router then closes. The route with no overflow is not
+  reached.
+- Detailed routing of run s3a closed only in the second route of the flow's
+  antenna rounds. With those rounds left out, or with a wall-time bound, the
+  same layout stopped at 518 violations, and the final extraction then
+  refuses it. The route has little margin.
+- `runs/signoff.csv` is not written yet, so the sign-off record check fails.
+- Flat timing across a hierarchy is not needed while the design has one
+  level, and the SDC sets no clock-path slew limit, so no clock slew script
+  of its own is needed.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the lock and design checks and the testbench with coverage
-and mutants through the sign-off command, synthesis of both kits and their equivalence with the RTL,
-the port check by simulation and its failing copy, placement at full size,
-the layout check and its failing case, the slack gate against
-`signoff/pending`, the early sign-off run on the placed layout, the clock
-tree, the global-route gate, equivalence of the last layout netlist, the scan
+and mutants through the sign-off command, synthesis of both kits and their
+equivalence with the RTL, the port check by simulation and its failing copy,
+placement at full size, the layout check and its failing case, the slack
+gate against `signoff/pending`, the early sign-off run on the placed layout,
+the clock tree, the global-route gate, detailed routing with the router
+violation gate and the wiring check and its failing copy, the finishing
+stage with its slack gate, equivalence of the last layout netlist, the scan
 shift and four-state reset simulations of that netlist with their failing
 copies, and closes with a count of passed and failed steps.
+
+`make signoff` rebuilds from the checkout to GDS and runs the whole sign-off
+command and the project's own checks (layout check, scan shift, four-state
+reset simulation and port check); its step logs go to
+`build/signoff/steps/`.
 
 | Target | Result |
 |---|---|
@@ -112,16 +120,18 @@ copies, and closes with a count of passed and failed steps.
 | `make eq-synth`, `make eq-ihp`, `make eq-flow` | equivalence with the RTL |
 | `make place` | floorplan, grid, scan and placement in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, fill and GDS |
-| `make route-gate` | global routing, passing an overflow only while `signoff/pending` lists it |
+| `make route-gate`, `make route-check` | global routing and detailed routing, each passing a miss only while `signoff/pending` lists it |
+| `make handoff` | GDS, LEF, Liberty of three corners, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | everything from the checkout to the sign-off verdict |
 | `make port-sim` | both netlists compared cycle by cycle on the sustained workload |
 | `make scan-shift`, `make xprop` | scan shift and four-state reset simulations of the layout netlist |
-| `make congestion` | global-route estimate of the placement |
 | `make check-layout` | floorplan, pin, layer and scan targets of the placed layout |
-| `make bench-signoff` | lock, design and testbench through the sign-off command |
-| `make early-signoff` | constraints and taps of the placed layout |
+| `make bench-signoff`, `make early-signoff` | testbench, and constraints and taps of the placed layout, through the sign-off command |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files.
+committed files. `PNR_VARIANT` names the layout variant under
+`build/flow/` (base by default), and `signoff run signoff/rlm.toml -D
+variant=NAME` judges that variant.
 
 ## Tools
 
@@ -138,7 +148,7 @@ OpenROAD and KLayout, and the sky130A and ihp-sg13g2 kits.
 | `rtl/sky130`, `rtl/ihp` | memory, clock-gate and clock-mux wrappers of each kit |
 | `tb/`, `model/` | the top-level testbench, the bitmap reference model and unit benches |
 | `constraints/` | constraints by mode |
-| `flow/` | floorplan, grid, scan and placement scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing and hand-off scripts |
 | `tools/` | tool-specific make rules and scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
