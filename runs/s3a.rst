@@ -134,5 +134,5 @@ With the 30-minute bound and without the antenna rounds after routing, the
 router stopped after 16 minutes at 518 violations, reported as not moving
 (DRT-9984), and the final extraction refused the layout for 391 shorts.
 Run s3a had closed in the second route of those rounds. The bound and the
-skipped rounds were taken out again (commits 206d86f and 2f8c523), and the
+skipped rounds were taken out again (commits 172ad1d and 6cf2ef1), and the
 route of run s3e was repeated with them.
