@@ -98,8 +98,7 @@ base2     2026-12-24  none     11      detailed      n/a     n/a        n/a    1
                                        route, stopped
 s3f       2026-12-24  none     11      detailed      n/a     n/a        n/a    15,068 *  n/a    n/a      n/a
                                        route, stopped
-s3e       2026-12-24  6257c7f  11      detailed      n/a     n/a        n/a    16,133 *  518    n/a      n/a
-                                       route, stopped
+s3e       2026-12-24  6cf2ef1  11      GDS           -0.97   n/a        n/a    16,133 *  0      n/a      n/a
 ========  ==========  =======  ======  ============  ======  =========  =====  ========  =====  =======  =====
 
 2. Repeating a run

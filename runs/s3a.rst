@@ -135,4 +135,17 @@ router stopped after 16 minutes at 518 violations, reported as not moving
 (DRT-9984), and the final extraction refused the layout for 391 shorts.
 Run s3a had closed in the second route of those rounds. The bound and the
 skipped rounds were taken out again (commits 172ad1d and 6cf2ef1), and the
-route of run s3e was repeated with them.
+route of run s3e was repeated with them. It then closed like run s3a::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The final stage wrote the GDS, the flow's final report read -0.97 ns of
+setup slack as in run s3a, and the route check, the wiring check with its
+failing copy and the final slack gate passed. The route took 17.5 minutes
+with the finishing stage, while an equivalence check and the scan
+simulations shared the cores. On the final netlist of variant base (commit 10f57a2, routed with 1,280
+violations left), the scan shift through all 16 chains, the four-state
+reset simulation and the equivalence with the RTL passed, so these steps
+work on a routed netlist; they were not run on run s3e itself. No new sign-off run was made on run s3e, since its
+layout repeats that of run s3a.

@@ -28,7 +28,7 @@ equivalence with the synthesized netlist and the RTL on a second run. It
 failed on setup, output and shift-hold slack, slew, clock slew, port skew,
 one antenna net and one port buffer. Repairs of each of these in the flow
 left the layout unroutable and were taken back, so the committed flow is
-again that of run s3a, which run s3e repeats (commits `6257c7f` to `6cf2ef1`). The
+again that of run s3a, which run s3e repeats to GDS with no router violation (commits `6257c7f` to `6cf2ef1`). The
 sign-off report is excerpted in `runs/s3a_signoff.txt`, and every miss
 stands in `signoff/pending`.
 
