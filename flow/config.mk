@@ -75,14 +75,10 @@ export MACRO_PLACE_HALO = 0 0
 # Placement density in percent aimed at in the row ends, the pixel gaps and
 # the FIFO strips with the middle channel. The FIFO figure holds only the
 # output buffer and the port-0 cells of B2, B3, B6 and B7, since every other
-# cell that the placer puts there drags its wires over the FIFO macros. The
-# column west of the element store and B8 and the strips outside the two
-# hold the port-0 cells of B0 and B4 and the element store's controls.
+# cell that the placer puts there drags its wires over the FIFO macros.
 export ROW_END_DENSITY    = 8
 export PIXEL_GAP_DENSITY  = 13
 export FIFO_STRIP_DENSITY = 12
-export COLUMN_DENSITY     = 20
-export EDGE_STRIP_DENSITY = 25
 
 # Spacing of the west ports in met3 tracks
 export WEST_PIN_TRACKS = 2
@@ -107,11 +103,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
 
-# At 0.64 the band's west end, the column beside the element store and B8 and
-# the strips outside them were packed to 71 to 78 % after repair, and held
-# 12,000 of the 16,133 tracks of overflow (run s3a). At 0.60, with those
-# places held low, the full global route ends at 5,296 (run c2).
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.64
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

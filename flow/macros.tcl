@@ -227,19 +227,6 @@ foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
 }
 partial $block $dbu $fifo_west $band_y0 $core_x1 $band_y1 $::env(FIFO_STRIP_DENSITY)
 
-# In arrangement 3 the column west of the element store and B8 ends blind at
-# the core edge, and the strips outside them carry the port-0 wires of B0 and
-# B4 to the band. Logic placed there routes along them and overflows, so they
-# keep little more than the read registers.
-if {$arrangement == 3} {
-  set store_top [expr {$store_y + $store_height}]
-  set b8_top    [expr {$b8_y + $bank_height}]
-  partial $block $dbu $core_x0 $band_y0 $row_x0 $store_top $::env(COLUMN_DENSITY)
-  partial $block $dbu $core_x0 $b8_y $row_x0 $band_y1 $::env(COLUMN_DENSITY)
-  partial $block $dbu $row_x0 $band_y0 [expr {$row_x0 + $store_width}] $store_y $::env(EDGE_STRIP_DENSITY)
-  partial $block $dbu $row_x0 $b8_top [expr {$row_x0 + $bank_width}] $band_y1 $::env(EDGE_STRIP_DENSITY)
-}
-
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
