@@ -39,11 +39,14 @@ verify-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/verify
 
-# The whole command on the routed layout
+# The whole command on the routed layout. SIGNOFF_RECORD=1 writes the run's
+# figures to runs/signoff.csv, which is then committed with the layout change.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff-run
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(PNR_VARIANT) -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_OUT)/rlm
+	  $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/rlm
 
 # From the checkout to GDS, then the command and the project's own checks
 SIGNOFF_STEPS := synth place check-layout cts route-gate route-check final \

@@ -19,7 +19,10 @@ trials e1 to e25, with a third macro arrangement, and run arr3f, which brought i
 flow and sized the outline for it, are recorded in ``arr3.rst``. Run s3a,
 the first routed layout and whole sign-off run, the trials s3b to s3f and
 base2, and run s3e, which repeats s3a with the committed flow, are recorded
-in ``s3a.rst``.
+in ``s3a.rst``. The placement trials c1 to h1 against the overflow, run e0
+with repairs on the routed database of run s3e, and run r1 with repairs
+before routing are recorded in ``c2.rst``, and the whole sign-off run of run
+s3e, whose figures ``signoff.csv`` records, in ``s3e_signoff.txt``.
 
 1. Runs
 =======
@@ -40,66 +43,89 @@ others 0.45, 0.35, 0.1 and 0.1 on met1 to met4. Runs strip25 to fz12e with
 ``ROW_END_DENSITY`` given on the command line, and run fence1 a fence script
 that was not kept. For the routed runs from s3a on, setup and hold are the
 flow's final report, overflow is that of the flow's full global route, and
-DRC is the count of router violations left. Placed cells exclude taps, and
-utilization is the placed standard-cell area over the core less the macros,
-as ``scripts/check_layout.tcl`` counts them. Run arr2cts is run arr2 taken on
-through the clock tree, in the same variant.
+DRC is the count of router violations left. For the trials from c1 on,
+setup is read after global routing and its repairs, DRC is the last count
+of a stopped route (run c2 after its first pass, run r1 after iteration 5),
+and run e0's setup is the estimate after its repairs, before routing again.
+Placed cells exclude taps, and utilization is the placed standard-cell area
+over the core less the macros, as ``scripts/check_layout.tcl`` counts them.
+Run arr2cts is run arr2 taken on through the clock tree, in the same variant.
 
-========  ==========  =======  ======  ============  ======  =========  =====  ========  =====  =======  =====
-Run       Date        Commit   LEAVES  Stage         WNS     TNS        Hold   Overflow  DRC    Placed   Util.
-                                                     (ns)    (ns)       (ns)   (tracks)         cells    (%)
-========  ==========  =======  ======  ============  ======  =========  =====  ========  =====  =======  =====
-leaves16  2026-12-23  7d52bf8  16      global route  -1.67   -105.61    n/a    62,436    n/a    148,421  55.9
-leaves12  2026-12-24  7d52bf8  12      placement     -1.92   -47.10     n/a    not run   n/a    114,746  56.8
+========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
+Run       Date        Commit   LEAVES  Stage           WNS     TNS        Hold   Overflow  DRC    Placed   Util.
+                                                       (ns)    (ns)       (ns)   (tracks)         cells    (%)
+========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
+leaves16  2026-12-23  7d52bf8  16      global route    -1.67   -105.61    n/a    62,436    n/a    148,421  55.9
+leaves12  2026-12-24  7d52bf8  12      placement       -1.92   -47.10     n/a    not run   n/a    114,746  56.8
                       export
-leaves8   2026-12-24  7d52bf8  8       placement     -0.70   -1.60      n/a    not run   n/a    81,405   44.0
+leaves8   2026-12-24  7d52bf8  8       placement       -0.70   -1.60      n/a    not run   n/a    81,405   44.0
                       export
-leaves9   2026-12-24  7d52bf8  9       placement     -0.52   -23.33     n/a    not run   n/a    90,104   48.9
+leaves9   2026-12-24  7d52bf8  9       placement       -0.52   -23.33     n/a    not run   n/a    90,104   48.9
                       export
-leaves10  2026-12-24  7d52bf8  10      placement     -1.08   -12.87     n/a    not run   n/a    98,851   53.2
+leaves10  2026-12-24  7d52bf8  10      placement       -1.08   -12.87     n/a    not run   n/a    98,851   53.2
                       export
-leaves11  2026-12-24  7d52bf8  11      placement     -3.48   -926.58    n/a    not run   n/a    108,232  57.6
+leaves11  2026-12-24  7d52bf8  11      placement       -3.48   -926.58    n/a    not run   n/a    108,232  57.6
                       export
-arr1      2026-12-24  a78ac49  11      global route  -0.74   -7.87      n/a    94,801    n/a    109,713  56.5
-arr2a     2026-12-24  none     11      global route  -8.18   -763.53    n/a    190,125   n/a    107,506  55.8
-arr2b     2026-12-24  none     11      global route  -2.13   -200.91    n/a    95,566    n/a    109,895  56.7
-arr1r     2026-12-24  none     11      global route  -19.36  -9,021.37  n/a    674,626   n/a    115,605  60.2
-arr2d     2026-12-24  none     11      global route  -0.95   -34.32     n/a    81,671    n/a    108,221  55.9
-arr2      2026-12-24  699d31b  11      global route  -2.96   -602.64    n/a    72,303    n/a    106,773  55.3
-arr1b     2026-12-24  699d31b  11      global route  -1.75   -34.36     n/a    125,027   n/a    111,957  57.4
-arr2s2    2026-12-24  699d31b  11      global route  -2.89   -874.11    n/a    67,455    n/a    106,688  55.4
-arr1s2    2026-12-24  699d31b  11      global route  -0.38   -2.64      n/a    85,898    n/a    107,824  55.6
-arr2cts   2026-12-24  f4d4f94  11      clock tree,   +0.41   0.00       +0.15  80,038    n/a    108,902  56.5
+arr1      2026-12-24  a78ac49  11      global route    -0.74   -7.87      n/a    94,801    n/a    109,713  56.5
+arr2a     2026-12-24  none     11      global route    -8.18   -763.53    n/a    190,125   n/a    107,506  55.8
+arr2b     2026-12-24  none     11      global route    -2.13   -200.91    n/a    95,566    n/a    109,895  56.7
+arr1r     2026-12-24  none     11      global route    -19.36  -9,021.37  n/a    674,626   n/a    115,605  60.2
+arr2d     2026-12-24  none     11      global route    -0.95   -34.32     n/a    81,671    n/a    108,221  55.9
+arr2      2026-12-24  699d31b  11      global route    -2.96   -602.64    n/a    72,303    n/a    106,773  55.3
+arr1b     2026-12-24  699d31b  11      global route    -1.75   -34.36     n/a    125,027   n/a    111,957  57.4
+arr2s2    2026-12-24  699d31b  11      global route    -2.89   -874.11    n/a    67,455    n/a    106,688  55.4
+arr1s2    2026-12-24  699d31b  11      global route    -0.38   -2.64      n/a    85,898    n/a    107,824  55.6
+arr2cts   2026-12-24  f4d4f94  11      clock tree,     +0.41   0.00       +0.15  80,038    n/a    108,902  56.5
                                        global route
-rr        2026-12-24  90b1e93  11      placement     -1.00   -26.79     n/a    82,329 *  n/a    119,675  57.0
-fence1    2026-12-24  none     11      placement     -8.17   -2,754.35  n/a    222,506   n/a    121,933  58.2
-strip25   2026-12-24  0d78b2c  11      placement     -0.39   -14.95     n/a    54,042 *  n/a    120,205  57.0
-strip35   2026-12-24  0d78b2c  11      placement     -0.40   -19.41     n/a    52,794 *  n/a    121,305  57.3
-fz20      2026-12-24  none     11      placement     -0.67   -1.51      n/a    65,302 *  n/a    121,721  56.2
-fz12      2026-12-24  none     11      placement     -0.21   -0.32      n/a    46,431 *  n/a    120,169  55.5
-fz12r     2026-12-24  696d4e1  11      placement     -0.23   -0.38      n/a    54,607 *  n/a    120,263  55.6
-fz12e     2026-12-24  none     11      placement     -0.60   -2.13      n/a    51,413 *  n/a    120,380  55.8
-freeze    2026-12-24  c07dda6  11      clock tree,   +0.46   0.00       +0.15  51,642 *  n/a    120,169  55.5
+rr        2026-12-24  90b1e93  11      placement       -1.00   -26.79     n/a    82,329 *  n/a    119,675  57.0
+fence1    2026-12-24  none     11      placement       -8.17   -2,754.35  n/a    222,506   n/a    121,933  58.2
+strip25   2026-12-24  0d78b2c  11      placement       -0.39   -14.95     n/a    54,042 *  n/a    120,205  57.0
+strip35   2026-12-24  0d78b2c  11      placement       -0.40   -19.41     n/a    52,794 *  n/a    121,305  57.3
+fz20      2026-12-24  none     11      placement       -0.67   -1.51      n/a    65,302 *  n/a    121,721  56.2
+fz12      2026-12-24  none     11      placement       -0.21   -0.32      n/a    46,431 *  n/a    120,169  55.5
+fz12r     2026-12-24  696d4e1  11      placement       -0.23   -0.38      n/a    54,607 *  n/a    120,263  55.6
+fz12e     2026-12-24  none     11      placement       -0.60   -2.13      n/a    51,413 *  n/a    120,380  55.8
+freeze    2026-12-24  c07dda6  11      clock tree,     +0.46   0.00       +0.15  51,642 *  n/a    120,169  55.5
                                        global route
-arr3      2026-12-24  none     11      clock tree,   +0.56   0.00       +0.15  8,757 *   n/a    117,172  54.3
+arr3      2026-12-24  none     11      clock tree,     +0.56   0.00       +0.15  8,757 *   n/a    117,172  54.3
                                        global route
-arr3f     2026-12-24  cec0666  11      clock tree,   +0.68   0.00       +0.15  16,242 *  n/a    116,678  55.8
+arr3f     2026-12-24  cec0666  11      clock tree,     +0.68   0.00       +0.15  16,242 *  n/a    116,678  55.8
                                        global route
-s3a       2026-12-24  653898b  11      GDS, whole    -0.97   -75.55     0.00   16,133 *  0      n/a      n/a
+s3a       2026-12-24  653898b  11      GDS, whole      -0.97   -75.55     0.00   16,133 *  0      n/a      n/a
                                        sign-off
-s3b       2026-12-24  none     11      global route  n/a     n/a        n/a    19,186 *  n/a    n/a      n/a
-s3c       2026-12-24  none     11      detailed      -2.44   -145.39    n/a    20,703 *  n/a    n/a      n/a
+s3b       2026-12-24  none     11      global route    n/a     n/a        n/a    19,186 *  n/a    n/a      n/a
+s3c       2026-12-24  none     11      detailed        -2.44   -145.39    n/a    20,703 *  n/a    n/a      n/a
                                        route, stopped
-s3d       2026-12-24  none     11      detailed      -2.81   -60.12     n/a    16,888 *  25     n/a      n/a
+s3d       2026-12-24  none     11      detailed        -2.81   -60.12     n/a    16,888 *  25     n/a      n/a
                                        route, stopped
-base      2026-12-24  10f57a2  11      detailed      n/a     n/a        n/a    16,888 *  1,280  117,518  56.1
+base      2026-12-24  10f57a2  11      detailed        n/a     n/a        n/a    16,888 *  1,280  117,518  56.1
                                        route
-base2     2026-12-24  none     11      detailed      n/a     n/a        n/a    16,888 *  n/a    117,518  56.1
+base2     2026-12-24  none     11      detailed        n/a     n/a        n/a    16,888 *  n/a    117,518  56.1
                                        route, stopped
-s3f       2026-12-24  none     11      detailed      n/a     n/a        n/a    15,068 *  n/a    n/a      n/a
+s3f       2026-12-24  none     11      detailed        n/a     n/a        n/a    15,068 *  n/a    n/a      n/a
                                        route, stopped
-s3e       2026-12-24  6cf2ef1  11      GDS           -0.97   n/a        n/a    16,133 *  0      n/a      n/a
-========  ==========  =======  ======  ============  ======  =========  =====  ========  =====  =======  =====
+s3e       2026-12-24  6cf2ef1  11      GDS, whole      -0.97   n/a        n/a    16,133 *  0      n/a      n/a
+                                       sign-off
+c1        2026-12-24  none     11      global route    n/a     n/a        n/a    13,051 *  n/a    n/a      n/a
+c2        2026-12-24  f7ba4c5  11      detailed        -1.58   -42.50     n/a    5,296 *   537    n/a      n/a
+                                       route, stopped
+c3        2026-12-24  none     11      global route    -2.65   -111.33    n/a    15,165 *  n/a    n/a      n/a
+d1        2026-12-24  none     11      global route    -1.50   -35.07     n/a    11,827 *  n/a    n/a      n/a
+d2        2026-12-24  none     11      global route    -1.67   -56.37     n/a    16,741 *  n/a    n/a      n/a
+d3        2026-12-24  none     11      global route    -1.91   -106.33    n/a    25,430 *  n/a    n/a      n/a
+f1        2026-12-24  none     11      global route    n/a     n/a        n/a    14,833 *  n/a    n/a      n/a
+g1        2026-12-24  none     11      global          n/a     n/a        n/a    n/a       n/a    n/a      n/a
+                                       route, stopped
+c2r       2026-12-24  f7ba4c5  11      placement       n/a     n/a        n/a    not run   n/a    n/a      n/a
+h1        2026-12-24  none     11      detailed        -1.58   -65.62     n/a    6,562 *   n/a    n/a      n/a
+                                       route, stopped
+e0        2026-12-24  none     11      repairs on      -3.96   -94.27     n/a    n/a       54     n/a      n/a
+                                       the routed
+                                       layout,
+                                       stopped
+r1        2026-12-24  none     11      detailed        -1.29   -29.85     n/a    13,844 *  4,567  n/a      n/a
+                                       route, stopped
+========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 
 2. Repeating a run
 ==================
