@@ -256,19 +256,21 @@ enable. The full instance list is written with the hand-off views.
 10. Measured values
 ===================
 
-The values below are filled in from the layout and its sign-off. None of them
-has been measured yet.
+The values below were measured on the layout of run s3e and in its whole
+sign-off run, at the slow corner in functional mode unless noted.
 
-=========================================  ============
+=========================================  ==========================================
 Value                                      Measured
-=========================================  ============
-Die size (um)                              pending
-Core size (um)                             pending
-Standard cells                             pending
-Clock gates                                pending
-Mean ``clk`` arrival at port registers     pending
-Mean ``fclk`` arrival at port registers    pending
-Scan chain lengths                         pending
-Power on the sustained workload            pending
-Static IR drop                             pending
-=========================================  ============
+=========================================  ==========================================
+Die size (um)                              2,934.80 x 1,972.00
+Core size (um)                             2,904.44 x 1,939.36
+Standard cells                             127,778, taps and fill excluded
+Registers                                  10,105
+Clock gates                                54 (sky130_fd_sc_hd__sdlclkp_1, _2, _4)
+Mean ``clk`` arrival at port registers     3.585 ns
+Mean ``fclk`` arrival at port registers    1.039 ns
+Scan chain lengths                         94, nine of 667 and six of 668
+Power on the sustained workload            294 mW at the typical corner, 189 mW of
+                                           it in the SRAM macros
+Static IR drop                             0.06 % (1.1 mV)
+=========================================  ==========================================

@@ -157,7 +157,13 @@ stopped before detailed routing.
 ==========
 
 The committed flow stays that of run s3a, and run s3e's layout, which it
-made, is the one signed off and recorded (``s3e_signoff.txt``). The misses of
+made, is the one signed off and recorded (``s3e_signoff.txt``). The whole
+sign-off run ran alone with ``--record`` and took 71 minutes. It gave the figures of run s3a to the last digit, passed 24 checks and
+wrote ``signoff.csv``. Its RTL check was killed for memory, as in run s3a,
+since the command runs the RTL and equivalence readers side by side at about
+19 GB each; run alone it passed all 6 items in 28 minutes. Two earlier starts
+of this run were lost, one to a full disk and one to the same memory limit
+while run r1 shared the machine. The misses of
 run s3a stay open. Repairs after the tree must keep the FIFO side channel's
 end and the west ports free, and repairs after routing must be small enough
 for the router to mend them.
