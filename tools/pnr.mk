@@ -71,6 +71,28 @@ $(PNR_RESULTS)/%.congestion.log: $(PNR_RESULTS)/%.odb flow/congestion.tcl flow/g
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
+# Wire parasitics of the estimates
+# ------------------------------------------------------------------------------
+
+RC_RUN   ?= $(PNR_VARIANT)
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+.PHONY: correlate-rc
+
+# Fits the wire parasitics of the estimates to the kit's extraction of run
+# RC_RUN's routed layout, by layer and per um of Steiner length, and writes
+# them as set_layer_rc and set_wire_rc commands. The slow corner's signal
+# wire is the estimate that synthesis takes (SKY130_WIRE_RC). The database is
+# no prerequisite, so that this never starts the flow.
+correlate-rc:
+	RC_DB=$(PNR_WORK)/results/sky130hd/rlm/$(RC_RUN)/6_final.odb \
+	  RC_SDC=$(PNR_WORK)/results/sky130hd/rlm/$(RC_RUN)/6_final.sdc \
+	  RC_LIBERTY="$(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	  RC_CORNERS="slow $(RC_RULES)/rules.openrcx.sky130A.max.calibre fast $(RC_RULES)/rules.openrcx.sky130A.min.calibre" \
+	  RC_OUTPUT=$(PNR_WORK)/rc/layer_rc.tcl RC_RUN=$(RC_RUN) RC_WORK=$(PNR_WORK)/rc \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) scripts/correlate_rc.tcl
+
+# ------------------------------------------------------------------------------
 # Wiring of the routed layout
 # ------------------------------------------------------------------------------
 

@@ -48,6 +48,12 @@ synth: $(SYNTH_DIR)/rlm_top.v $(SYNTH_DIR)/rlm_top.sdc
 SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* \
                    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
 
+# Signal wire in pF and kohm per um at the slow corner, fitted to the kit's
+# extraction of the routed layout of run p4i (make correlate-rc). The
+# technology LEF's figure is a third lower, and the logic built for it came
+# out too deep for the wires that routing draws.
+SKY130_WIRE_RC := 0.000265 0.00065
+
 $(SYNTH_DIR)/rlm_top.v: rtl/files_sky130.f $(SYNTH_RTL) $(wildcard rtl/sky130/*.sv) \
                         $(SYNTH_SDC_DEPS) $(SYNTH_SCRIPT) $(SRAM_LIBS)
 	mkdir -p $(@D)
@@ -61,6 +67,8 @@ $(SYNTH_DIR)/rlm_top.v: rtl/files_sky130.f $(SYNTH_RTL) $(wildcard rtl/sky130/*.
 	            $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	            $(foreach name,$(SRAM_NAMES),$(SKY130_REF)/sky130_sram_macros/lef/$(name).lef)" \
 	SYNTH_DONT_USE="$(SKY130_DONT_USE)" \
+	SYNTH_WIRE_RC="$(SKY130_WIRE_RC)" \
+	SYNTH_EFFORT=high \
 	gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log || true
@@ -97,6 +105,8 @@ $(SYNTH_IHP_DIR)/rlm_top.v: rtl/files_ihp.f $(SYNTH_RTL) $(wildcard rtl/ihp/*.sv
 	            $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	            $(foreach name,$(IHP_SRAM_NAMES),$(IHP_REF)/sg13g2_sram/lef/$(name).lef)" \
 	SYNTH_DONT_USE="sg13g2_sighold sg13g2_sdf* sg13g2_lgcp_1 sg13g2_dfrbp_2" \
+	SYNTH_WIRE_RC="" \
+	SYNTH_EFFORT=medium \
 	gatesyn $(SYNTH_SCRIPT) > $(SYNTH_IHP_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_IHP_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[012]' $(SYNTH_IHP_DIR)/synth.log || true

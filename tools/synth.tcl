@@ -66,7 +66,14 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# Wire load per um of the layout's signal nets, where the kit has a fit, and
+# the effort of the search. High effort also builds at medium and keeps the
+# better result.
+if {[string trim $::env(SYNTH_WIRE_RC)] ne ""} {
+  lassign $::env(SYNTH_WIRE_RC) wire_capacitance wire_resistance
+  set_layout_estimate -wire_capacitance $wire_capacitance -wire_resistance $wire_resistance
+}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/rlm_top.v
 write_register_record $out_dir/registers.tsv
