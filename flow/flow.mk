@@ -35,12 +35,13 @@ $(PNR_RESULTS)/1_2_yosys.v: $(SRAM_LEF_COPIES)
 # The hook scripts are no prerequisites inside the flow, so a stage whose
 # scripts changed is cleaned and run again from its start.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
-                    flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+                    flow/pins.tcl flow/reset_region.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/signal_trees.tcl flow/read_registers.tcl \
                     flow/pixel_stages.tcl flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 CTS_SCRIPTS       = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl
-ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/antenna.tcl
+ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/port_gates.tcl flow/antenna.tcl \
+                    flow/port_buffers.tcl
 
 .PHONY: floorplan place congestion cts cts-congestion grt route final
 
@@ -80,7 +81,9 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(PNR_FLOW) clean_route
 	$(PNR_FLOW) grt
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+# The repair after detailed routing runs inside the routing stage
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
+	rm -f $(PNR_RESULTS)/5_2_route.odb
 	$(PNR_FLOW) route
 
 $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/5_route.odb $(SRAM_LEF_COPIES)

@@ -226,6 +226,8 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   utl::error FLW 920 "Ports without a place: $unplaced"
 }
+
+source [file join [file dirname [info script]] reset_region.tcl]
 puts [format "Pixel gap %.2f to %.2f um, first pixel pin at x %.2f um" $gap_x0 $gap_x1 $first]
 puts [format "Run output pins at y %.2f to %.2f um, channel %.2f to %.2f um" \
   [expr {$east_top - $east_span}] $east_top $channel_y0 $channel_y1]

@@ -12,8 +12,16 @@ set block [ord::get_db_block]
 # deep, that hangs at the end of such a chain gets a buffer of its own, fed
 # from the chain's source net and placed beside its driver. Repair after
 # global routing then buffers the new net as one that serves a single gate.
+# The gates of the cone and the new buffers are kept from repair, which else
+# rebuilt the gate of rin_ready onto the reset tree again (run p6c).
+# Repair strings inverter pairs as well as buffers, so both are walked
+# through, and the chain's source is the farthest net of the same polarity.
 proc is_buffer {inst} {
-  return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 proc is_register {inst} {
@@ -21,7 +29,7 @@ proc is_register {inst} {
   return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}]
 }
 
-set chain_limit 4
+set chain_limit 2
 set cone_depth  3
 set rewired {}
 foreach bterm [$block getBTerms] {
@@ -30,14 +38,15 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # Gates of the cone, walking through buffers without counting them
+  # Gates of the cone, walking through buffers and inverters without
+  # counting them
   set gates {}
   set nets  [list $net]
   for {set level 0} {$level < $cone_depth && [llength $nets] > 0} {incr level} {
     set next {}
     foreach cone_net $nets {
       set driver [$cone_net getFirstOutput]
-      while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      while {$driver ne "NULL" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
         set driver [[[$driver getInst] findITerm A] getNet]
         set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getFirstOutput]}]
       }
@@ -62,11 +71,27 @@ foreach bterm [$block getBTerms] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getSigType] eq "CLOCK"} {
         continue
       }
-      set source [$input getNet]
-      set depth 0
-      while {[set source_driver [$source getFirstOutput]] ne "NULL" && [is_buffer [$source_driver getInst]]} {
-        set source [[[$source_driver getInst] findITerm A] getNet]
-        incr depth
+      set net_in_chain [$input getNet]
+      set source $net_in_chain
+      set stages 0
+      set depth  0
+      set inverted 0
+      while {[set source_driver [$net_in_chain getFirstOutput]] ne "NULL"} {
+        set stage [$source_driver getInst]
+        if {[is_inverter $stage]} {
+          set inverted [expr {!$inverted}]
+        } elseif {![is_buffer $stage]} {
+          break
+        }
+        set net_in_chain [[$stage findITerm A] getNet]
+        if {$net_in_chain eq "NULL"} {
+          break
+        }
+        incr stages
+        if {!$inverted} {
+          set source $net_in_chain
+          set depth  $stages
+        }
       }
       if {$depth < $chain_limit} {
         continue
@@ -84,7 +109,9 @@ foreach bterm [$block getBTerms] {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend rewired "[$bterm getName] [$gate getName]/[[$input getMTerm] getName] $depth"
+      $buffer setDoNotTouch 1
     }
+    $gate setDoNotTouch 1
   }
 }
 global_connect
