@@ -19,6 +19,17 @@ SYNTH_SDC     ?= $(BUILD)/synth/rlm_top.sdc
 # Seed of global placement for repeated trials, the tool's own when empty
 PLACE_SEED    ?=
 
+# Repair rounds on the extracted routed layout, and the hold margin in ns
+# that they keep at the fast corner, whose wires they read at the slow
+# corner's extraction
+ROUTE_ECO_ROUNDS      ?= 3
+ROUTE_ECO_HOLD_MARGIN ?= 0.1
+ROUTE_HOOKS            = tools/route_eco.tcl
+
+# Setup repair goes by the worst endpoint and leaves others that it could
+# close. With 1 it closes those too, for area and run time.
+PNR_CLOSE_REACHABLE ?= 1
+
 # ------------------------------------------------------------------------------
 # Flow call
 # ------------------------------------------------------------------------------
@@ -35,6 +46,9 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   SDC_FILE=$(abspath $(SYNTH_SDC)) \
   $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)") \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl) \
+  ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
+  PNR_CLOSE_REACHABLE=$(PNR_CLOSE_REACHABLE) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # With -o the flow no longer sees a new netlist, so its database goes too
