@@ -24,7 +24,7 @@ PLACE_SEED    ?=
 # corner's extraction
 ROUTE_ECO_ROUNDS      ?= 3
 ROUTE_ECO_HOLD_MARGIN ?= 0.1
-ROUTE_HOOKS            = tools/route_eco.tcl
+ROUTE_HOOKS            = tools/route_eco.tcl flow/sram_pin_reroute.tcl
 
 # Setup repair goes by the worst endpoint and leaves others that it could
 # close. With 1 it closes those too, for area and run time.

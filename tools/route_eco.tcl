@@ -26,3 +26,6 @@ repair_routed_timing -rounds $::env(ROUTE_ECO_ROUNDS) \
   -skip_design -route_args $::all_args
 
 report_failing_paths -format tsv -max_count 200 -file $::env(REPORTS_DIR)/5_route_eco_failing.tsv
+
+# SRAM input nets that sign-off's antenna check reads more strictly
+source [file join [file dirname [info script]] .. flow sram_pin_reroute.tcl]
