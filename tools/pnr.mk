@@ -26,10 +26,6 @@ ROUTE_ECO_ROUNDS      ?= 3
 ROUTE_ECO_HOLD_MARGIN ?= 0.1
 ROUTE_HOOKS            = tools/route_eco.tcl flow/sram_pin_reroute.tcl
 
-# Setup repair goes by the worst endpoint and leaves others that it could
-# close. With 1 it closes those too, for area and run time.
-PNR_CLOSE_REACHABLE ?= 1
-
 # ------------------------------------------------------------------------------
 # Flow call
 # ------------------------------------------------------------------------------
@@ -48,7 +44,6 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)") \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl) \
   ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
-  PNR_CLOSE_REACHABLE=$(PNR_CLOSE_REACHABLE) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # With -o the flow no longer sees a new netlist, so its database goes too
