@@ -12,10 +12,8 @@ set block [ord::get_db_block]
 # deep, that hangs at the end of such a chain gets a buffer of its own, fed
 # from the chain's source net and placed beside its driver. Repair after
 # global routing then buffers the new net as one that serves a single gate.
-# The rewired gates and the new buffers are kept from repair, which else
-# rebuilt the gate of rin_ready onto the reset tree again (run p6c). With
-# every gate of every output cone held (run p6l), repair delayed the clock of
-# the rout_data registers by 0.7 ns instead, and port skew failed.
+# The gates of the cone and the new buffers are kept from repair, which else
+# rebuilt the gate of rin_ready onto the reset tree again (run p6c).
 # Repair strings inverter pairs as well as buffers, so both are walked
 # through, and the chain's source is the farthest net of the same polarity.
 proc is_buffer {inst} {
@@ -69,7 +67,6 @@ foreach bterm [$block getBTerms] {
   }
 
   foreach gate $gates {
-    set gate_rewired 0
     foreach input [$gate getITerms] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getSigType] eq "CLOCK"} {
         continue
@@ -113,11 +110,8 @@ foreach bterm [$block getBTerms] {
       $buffer setPlacementStatus PLACED
       lappend rewired "[$bterm getName] [$gate getName]/[[$input getMTerm] getName] $depth"
       $buffer setDoNotTouch 1
-      set gate_rewired 1
     }
-    if {$gate_rewired} {
-      $gate setDoNotTouch 1
-    }
+    $gate setDoNotTouch 1
   }
 }
 global_connect
