@@ -26,6 +26,12 @@ s3e in ``s3e_signoff.txt``. The floorplan drawn again at the frozen outline,
 its trials p4a to p4h and run p4i, which routed it to GDS with the repairs
 built into the flow, are recorded in ``p4.rst``, and the whole sign-off run
 of run p4i, whose figures ``signoff.csv`` records, in ``p4i_signoff.txt``.
+The estimates against the kit's extraction (the fit of runs p6a, p6b and
+p6d), synthesis against the fitted wire (run p6c), the repair on the routed
+layout (runs e6a and p6e), the port and reset fixes and the second
+electrical repair (runs p6f to p6l) are recorded in ``p6.rst``. Runs from
+p6c on were judged by sign-off with ``--only``, whose figures stand in the
+record; the table gives the flow's own.
 
 1. Runs
 =======
@@ -142,6 +148,28 @@ p4j       2026-12-25  none     11      global route    n/a     n/a        n/a   
 p4e1      2026-12-25  none     11      repair on       n/a     n/a        n/a    n/a       n/a    n/a      n/a
                                        routed p4i,
                                        failed
+e6a       2026-12-25  none     11      repair on       -1.82   -169.28    0.06   n/a       0      n/a      n/a
+                                       routed p4i,
+                                       stopped
+p6a       2026-12-25  none     11      global route,   n/a     n/a        n/a    7,167 *   n/a    n/a      n/a
+                                       stopped
+p6b       2026-12-25  none     11      global route,   n/a     n/a        n/a    4,705 *   n/a    n/a      n/a
+                                       stopped
+p6c       2026-12-25  6fc9622  11      GDS, sign-off   -0.86   -46.67     n/a    4,219 *   0      n/a      n/a
+                                       with --only
+p6d       2026-12-25  none     11      clock tree,     -4.55   -208.39    0.15   n/a       n/a    n/a      n/a
+                                       stopped
+p6e       2026-12-25  none     11      GDS             -0.86   -46.68     n/a    4,219 *   0      n/a      n/a
+p6f       2026-12-25  none     11      detailed        n/a     n/a        n/a    9,197 *   n/a    n/a      n/a
+                                       route, stopped
+p6h       2026-12-25  none     11      global route,   n/a     n/a        n/a    9,197 *   n/a    n/a      n/a
+                                       stopped
+p6i       2026-12-25  none     11      detailed        n/a     n/a        n/a    n/a       2,609  n/a      n/a
+                                       route, stopped
+p6k       2026-12-25  none     11      detailed        -3.36   -116.90    n/a    9,004 *   n/a    n/a      n/a
+                                       route, stopped
+p6l       2026-12-25  cd90d25  11      GDS, sign-off   -1.70   -30.68     n/a    8,927 *   0      n/a      55.3
+                                       with --only
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 
 2. Repeating a run
