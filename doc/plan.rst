@@ -973,23 +973,23 @@ spare, and the layout check fails a placement above any of them.
      - Free area (mm2)
      - Contents
      - Planned density
-     - Measured density (run p4i)
+     - Measured density (run p6o)
    * - Field and west strips (band west of the FIFO block, less B8 and the
        element store)
      - 1.175
      - Control, row writer, crossbar, leaves, merge tree, coalescer
      - 76 %
-     - 75.3 %
+     - 74.2 %
    * - FIFO strips and middle channel
      - 0.411
      - FIFO write and read logic, FIFO address registers, output stage
      - 18 %
-     - 17.1 %
+     - 17.5 %
    * - Pixel gaps and channels in the rows
      - 0.157
      - Pixel stages, port-1 ties
      - 13 %
-     - 12.3 %
+     - 12.8 %
 
 The partial blockages ask the placer for 12 % in the FIFO strips and middle
 channel and 8 % in the pixel gaps, and it fills each a few points above its
@@ -1151,22 +1151,23 @@ pending have not been measured yet.
 =========================================  ============  =====================
 Figure                                     Value         Source
 =========================================  ============  =====================
-Cells after synthesis                      79,350        Synthesis, section 2
+Cells after synthesis                      78,976        Synthesis, section 2
 ``LEAVES``                                 11            Trial placements,
                                                          section 2
 Placed cells                               116,678       Placement, run
                                                          arr3f
-Routed cells, taps and fill excluded       119,667       Run p4i
+Routed cells, taps, fill, decap and        117,779       Run p6o
+antenna diodes excluded
 First-run latency L                        10            RTL simulation at 11
                                                          and 16 leaves,
                                                          section 4
 Placed standard-cell area A                0.976 mm2     Run arr3
 Outline (die)                              2,934.80 x    Section 9.1
                                            1,972.00 um
-Utilization                                55.9 %        Run p4i
-Region densities                           75 / 17 / 12  Run p4i,
+Utilization                                55.3 %        Run p6o
+Region densities                           74 / 18 / 13  Run p6o,
                                            %             section 9.5
-Global-route overflow                      2,668 tracks  Run p4i
+Global-route overflow                      8,927 tracks  Run p6o
 Worst node loop path at ss                 -1.2 ns at    Run p4h, global
                                            level 1       route
 Logic power on the sustained workload      100 mW        Sign-off of run p4i

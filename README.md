@@ -13,7 +13,7 @@ the same register map, stream behaviour and cycle timing, at 100 MHz.
 ![Routed layout](doc/rlm_routed.png)
 
 The picture shows the signal wiring on met1 to met4 around the 14 SRAM
-macros of run p4i, the layout that the committed floorplan makes (made by
+macros of run p6o, the layout that the committed flow makes (made by
 `make routed-picture doc-picture`). The macro rows are flush with both core
 edges, B8 and the element store stand back to back at the west edge, and the
 output FIFO fills the east end beside the pixel gap (RLM engine design plan,
@@ -24,48 +24,55 @@ met1 to met4 in 10 um tiles with the macros in grey (made by
 ![Global-route overflow](doc/rlm_congestion.png)
 
 The block is **not signed off**. It reaches GDS at full size, and the whole
-sign-off command has run on it in both modes at all three corners. The
-layout of run p4i, made by the flow of commit `90cb47c`, routed with no
-router violation in 21 minutes and passed 24 checks of its whole sign-off
-run (DRC, LVS, routing, grid, IR drop, power, equivalence, the bench,
-coverage, mutants, gate simulation, crossings, placement, macros, constraints
-and goals among them), whose figures `runs/signoff.csv` records. It fails on
-setup slack (-1.727 ns), data slew and capacitance, clock slew at tt (163.8
-ps on 36 pins) and one antenna net, and the RTL check was killed for memory
-in the whole run. The new floorplan cut the global-route overflow from
-16,133 to 2,668 tracks, and the repairs built into the flow closed the run
-input's output budget, hold in shift mode, port skew and the port buffers,
-which the layout of run s3e missed (`runs/p4.rst`). The sign-off report is
-excerpted in `runs/p4i_signoff.txt`, and every miss stands in
-`signoff/pending`.
+sign-off command has run on it in both modes at all three corners. The last
+whole run, on the layout of run p4i (flow of commit `90cb47c`), passed 24
+checks (DRC, LVS, routing, grid, IR drop, power, equivalence, the bench,
+coverage, mutants, gate simulation, crossings, placement, macros,
+constraints and goals among them), and `runs/signoff.csv` records its
+figures; its report is excerpted in `runs/p4i_signoff.txt`. Since then
+synthesis builds for the wires that routing draws, the reset synchronizer
+stands at its pin, the port gates and port buffers are kept through repair,
+and the routed layout gets a repair on its extraction and a reroute of the
+SRAM input nets that the antenna check reads strictly (`runs/p6.rst`). The
+layout of run p6o, which the committed flow (commit `dfb4dae`) makes, was
+judged by the sign-off command with `--only slack,electrical,clocks,antenna`:
+setup misses by 1.771 ns on one stretched net and by 0.67 ns or less at the
+other 82 failing endpoints (TNS 13.7 ns, against 75.1 ns in run p4i), every
+other timing item passes, the antenna check passes, 435 pins break the slew
+limit and 2 the capacitance limit, and the clock checks are given below.
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
 The targets of the specification are listed below against the latest
-measured figure, from the whole sign-off run of run p4i (flow of commit
-`90cb47c`, recorded in `runs/signoff.csv`), the port check by simulation of
-commit `9018d7b` and the bench runs. Timing through the SRAMs rests on their
+measured figure. Timing, electrical, clock and antenna figures come from
+the sign-off command run with `--only slack,electrical,clocks,antenna` on
+the layout of run p6o (flow of commit `dfb4dae`); the other sign-off figures
+from the whole run on the layout of run p4i (flow of commit `90cb47c`,
+recorded in `runs/signoff.csv`), the port check by simulation of commit
+`9018d7b`, and the bench runs. Timing through the SRAMs rests on their
 typical-only views and is an estimate.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -1.727 ns, 202 of 20,865 endpoints, worst through the crossbar's arbitration between two leaves | p4i sign-off | Open |
-| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails | p4i sign-off | Open |
-| Scan shift | 40.0 ns on `clk` | Setup and hold met; the shift simulation passes all 16 chains (10,105 flops) | p4i sign-off, `make scan-shift` | Met |
-| Hold | 50 ps, also at ff | Met in both modes at all corners, +0.096 ns | p4i sign-off | Met |
-| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port; port skew within 0.5 ns | p4i sign-off | Met |
-| Slew and capacitance | 0.5 ns data slew, library capacitance | 346 pins over the slew limit at ss, 4 over capacitance | p4i sign-off | Open |
-| Clock slew | 150 ps at tt | 163.8 ps on 36 of 10,105 register clock pins | p4i sign-off | Open |
-| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 55.9 % placed | p4i sign-off, layout check | Met |
+| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -1.771 ns, 83 of 20,865 endpoints (TNS 13.7 ns); the worst is one net stretched by legalization, the next endpoint misses by 0.67 ns | p6o sign-off | Open |
+| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails | p6o sign-off | Open |
+| Scan shift | 40.0 ns on `clk` | Setup and hold met; the shift simulation passes all 16 chains (10,105 flops) | p6o sign-off, `make scan-shift` | Met |
+| Hold | 50 ps, also at ff | Met in both modes at all corners, +0.096 ns | p6o sign-off | Met |
+| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port | p6o sign-off | Met |
+| Port skew | 0.5 ns at the port registers | 0.703 ns on `clk`, 37 of 642 port registers over (the `rout_data` registers) | p6o sign-off | Open |
+| Slew and capacitance | 0.5 ns data slew, library capacitance | 435 pins over the slew limit at ss, 2 over capacitance | p6o sign-off | Open |
+| Clock slew | 150 ps at tt | 512.9 ps on 6 of 10,105 register clock pins, all behind one displaced register | p6o sign-off | Open |
+| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 55.3 % placed | layout check of run p6o | Met |
 | Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | layout check | Met |
 | Layers | signals met1 to met4, grid met4 and met5 | Layout check and routing check pass | p4i sign-off | Met |
 | Static IR drop | 3 % per rail, 10 mW per SRAM | 0.06 %, fed at the met5 pins, 289 mW | p4i sign-off | Met, estimate |
-| Routing, DRC, LVS | clean | No router violation; routing, DRC and LVS pass (SRAMs as black boxes); global route overflows by 2,668 tracks before detailed routing | p4i sign-off | Met but overflow |
-| Antennas | clean | One net over (947 against 400 on met4, a FIFO write data pin) | p4i sign-off | Open |
+| Routing, DRC, LVS | clean | No router violation in run p6o; routing, DRC and LVS pass in run p4i (SRAMs as black boxes); global route overflows by 8,927 tracks before detailed routing | p4i sign-off, p6o | Met but overflow |
+| Antennas | clean | No net over | p6o sign-off | Met |
 | Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16 | bench workload, `make bench-leaves16` | Met in RTL simulation |
 | First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | bench latency, `make bench-leaves16` | Met in RTL simulation |
 | Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p4i sign-off | Met |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist equal to the synthesized one and to the RTL | eq-synth, eq-ihp, p4i sign-off | Met |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist of run p6l equal to the RTL; the RTL check passes 6 of 6 on the new netlist | eq-synth, eq-ihp, eq-flow, p6c `--only rtl` | Met |
 | Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | portcheck | Met |
 
 The sizing parameter `LEAVES` is 11. The latency bound is stated at 16
@@ -76,9 +83,9 @@ cells of the requirements were an estimate. The 14 macros fix the smallest
 3:2 outline, the 56 % utilization then fixes the placed cell area, and 11
 leaves give that area; 8 leaves, the count nearest 85,000 placed cells,
 would leave the outline at 44 % (`runs/leaves8.rst` to `runs/leaves16.rst`).
-Synthesis gives 79,350 cells, placement 116,678 before the clock tree (run
-arr3f), and the routed layout of run p4i 119,667 with taps, fill and decap left
-out. The RTL was frozen at commit `0d78b2c`; the one change since, commit
+Synthesis gives 78,976 cells (commit `6fc9622`; 79,350 before it),
+placement 116,678 before the clock tree (run arr3f), and the routed layout
+of run p4i 119,667 with taps, fill and decap left out. The RTL was frozen at commit `0d78b2c`; the one change since, commit
 `3aa6aa3`, gates the two stream handshakes with the core reset, because the
 bench run of both resets from a random start failed without it. The outline
 is set in `flow/config.mk`.
@@ -88,22 +95,25 @@ is set in `flow/config.mk`.
 The open items stand in `signoff/pending`, each with its figure and cause. In
 short:
 
-- Setup misses by 1.727 ns at the slow corner. The worst paths run from one
-  leaf's read bank through the crossbar's arbitration to another leaf's read
-  credits, about 20 gates deep, then the leaves' read requests, the row
-  writer and the bank addresses of the farthest banks. The flow's repair
-  after global routing reached -0.90 ns, and routing added the rest.
-- Slew at 346 pins and capacitance at 4, on leaf, crossbar and output buffer
-  nets whose drivers were sized down after the last electrical repair.
-- Clock slew of 163.8 ps at tt on 36 register clock pins of leaf 9, against
-  150 ps.
-- One antenna net, the write data into a pin of FIFO bank 0, which the
-  router's own antenna check passes.
-- Global routing overflows by 2,668 tracks before detailed routing, in the
-  FIFO middle channel, at the east end of the strip beside B8 and where the
-  pixel bus crosses the band (`runs/p4.rst`, section 4). The detailed router
-  closes them, but only in its later rounds (150 violations after the normal
-  passes).
+- Setup misses by 1.771 ns at the slow corner on one net: legalization after
+  global placement moved the register `gap_widened[13]` of leaf 4 430 um away
+  from every pin that it connects to, and the 690 um net costs 2.2 ns. The
+  next endpoint misses by 0.67 ns; those paths run between leaves through the
+  crossbar's arbitration, through the coalescer and through the merge tree's
+  upper levels.
+- Port skew of 0.703 ns on `clk`: the `rout_data` registers are clocked 0.7 ns
+  late behind a tree buffer that setup repair sized down, since the gates of
+  the output cones are held from repair.
+- Slew at 435 pins and capacitance at 2: nets that repair made or moved after
+  its last electrical pass and that routing took round the macros (worst a
+  net across the FIFO middle channel, 5.0 mm of wire for a 0.4 mm span), and
+  the stretched net above.
+- Clock slew of 512.9 ps at tt on the 6 clock pins behind the same displaced
+  register.
+- Global routing overflows by 8,927 tracks before detailed routing, most in
+  the west third of the field, the strip beside B8 and the FIFO middle
+  channel (`runs/p6.rst`, section 11). The detailed router closes them in 15
+  minutes.
 - In the whole run the command reads the RTL beside the equivalence check,
   and the two readers need about 38 GB of the machine's 47 GB, so the RTL
   reader was killed for memory at -j 8 (runs s3a and s3e) and at -j 4 with
