@@ -348,6 +348,7 @@ Other                                  954         355
 Total                                  8,927       2,668
 =====================================  ==========  ==========
 
-Sign-off with ``--only slack,electrical,clocks,antenna`` found no antenna
-net, and the pending row for antennas was removed. Its other figures equal
+Sign-off with ``--only slack,electrical,clocks,antenna`` (excerpt in
+``p6o_signoff.txt``, made before the open items were brought to this run)
+found no antenna net, and the pending row for antennas was removed. Its other figures equal
 those of run p6l (section 8).
