@@ -214,6 +214,12 @@ The Liberty views are written from constraints without driving cells, since
 those name the slow library, and with the source latency of the clocks left
 out, so that each view carries only the block's own insertion delay.
 
+Each Liberty view agrees with flat timing of the routed block at its corner
+within 30 ps at every port (``make check-views``), except at ``ahb_write``
+and ``rout_ready``, where the view is pessimistic by up to 182 ps and 32 ps
+at ss: the view's writer takes several inputs of a gate on their paths to
+switch together, which flat timing does not.
+
 The SRAM macros have typical timing views only. The block is timed with their
 delays derated to the slow corner, and every timing figure of the block's
 views that rests on them is an estimate.
