@@ -352,3 +352,21 @@ Sign-off with ``--only slack,electrical,clocks,antenna`` (excerpt in
 ``p6o_signoff.txt``, made before the open items were brought to this run)
 found no antenna net, and the pending row for antennas was removed. Its other figures equal
 those of run p6l (section 8).
+
+12. CI run of the flow
+======================
+
+A CI run from a clean clone of commit dfb4dae with an empty home folder
+(``.ci/run``) passed 31 of 32 steps in 53 minutes of step time. The flow
+repeated run p6o. The hand-off view check failed at ss on ``rout_ready``,
+whose view read its hold figure 32 ps worse than flat timing (-0.847
+against -0.815 ns), past the 30 ps tolerance::
+
+    FAIL rout_ready slack_min_fall: view -0.8473, flat -0.8152, difference -32.1 ps
+    FAIL 1 port figures of the ss_100C_1v60 view differ from flat timing
+
+Its min path passes the new port buffer and multi-input gates of the output
+buffer, which the view's writer times as switching together, as on the
+path from ``ahb_write``. The port was added to the known pessimistic ones
+(commit b385210), and ``make check-views check-views-bad`` in the same
+clone then passed at all three corners.
