@@ -49,15 +49,15 @@ measured figure. Timing, electrical, clock and antenna figures come from
 the sign-off command run with `--only slack,electrical,clocks,antenna` on
 the layout of run p6o (flow of commit `dfb4dae`); the other sign-off figures
 from the whole run on the layout of run p4i (flow of commit `90cb47c`,
-recorded in `runs/signoff.csv`), the port check by simulation of commit
-`9018d7b`, and the bench runs. Timing through the SRAMs rests on their
+recorded in `runs/signoff.csv`), the port checks, equivalence and scan
+shift of a CI run on commit `dfb4dae`, and the bench runs. Timing through the SRAMs rests on their
 typical-only views and is an estimate.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
 | Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -1.771 ns, 83 of 20,865 endpoints (TNS 13.7 ns); the worst is one net stretched by legalization, the next endpoint misses by 0.67 ns | p6o sign-off | Open |
 | Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails | p6o sign-off | Open |
-| Scan shift | 40.0 ns on `clk` | Setup and hold met; the shift simulation passes all 16 chains (10,105 flops) | p6o sign-off, `make scan-shift` | Met |
+| Scan shift | 40.0 ns on `clk` | Setup and hold met; the shift simulation passes all 16 chains (10,105 flops) | p6o sign-off, CI of `dfb4dae` (scan-shift) | Met |
 | Hold | 50 ps, also at ff | Met in both modes at all corners, +0.096 ns | p6o sign-off | Met |
 | Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port | p6o sign-off | Met |
 | Port skew | 0.5 ns at the port registers | 0.703 ns on `clk`, 37 of 642 port registers over (the `rout_data` registers) | p6o sign-off | Open |
@@ -72,8 +72,8 @@ typical-only views and is an estimate.
 | Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16 | bench workload, `make bench-leaves16` | Met in RTL simulation |
 | First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | bench latency, `make bench-leaves16` | Met in RTL simulation |
 | Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p4i sign-off | Met |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist of run p6l equal to the RTL; the RTL check passes 6 of 6 on the new netlist | eq-synth, eq-ihp, eq-flow, p6c `--only rtl` | Met |
-| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | portcheck | Met |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist equal to the RTL; the RTL check passes 6 of 6 on the new netlist | CI of `dfb4dae` (eq-synth, eq-ihp, eq-flow), p6c `--only rtl` | Met |
+| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | CI of `dfb4dae` (port-sim) | Met |
 
 The sizing parameter `LEAVES` is 11. The latency bound is stated at 16
 leaves, and the latency and workload runs are also simulated at 16 leaves on
