@@ -29,7 +29,7 @@ of run p4i, whose figures ``signoff.csv`` records, in ``p4i_signoff.txt``.
 The estimates against the kit's extraction (the fit of runs p6a, p6b and
 p6d), synthesis against the fitted wire (run p6c), the repair on the routed
 layout (runs e6a and p6e), the port and reset fixes and the second
-electrical repair (runs p6f to p6l) are recorded in ``p6.rst``. Runs from
+electrical repair (runs p6f to p6o) are recorded in ``p6.rst``. Runs from
 p6c on were judged by sign-off with ``--only``, whose figures stand in the
 record; the table gives the flow's own.
 
@@ -169,6 +169,12 @@ p6i       2026-12-25  none     11      detailed        n/a     n/a        n/a   
 p6k       2026-12-25  none     11      detailed        -3.36   -116.90    n/a    9,004 *   n/a    n/a      n/a
                                        route, stopped
 p6l       2026-12-25  cd90d25  11      GDS, sign-off   -1.70   -30.68     n/a    8,927 *   0      n/a      55.3
+                                       with --only
+p6m       2026-12-25  none     11      detailed        n/a     n/a        n/a    8,927 *   n/a    n/a      55.3
+                                       route, stopped
+p6n       2026-12-25  e1d0d0d  11      detailed        -3.65   -247.1     n/a    n/a       n/a    n/a      n/a
+                                       route, stopped
+p6o       2026-12-25  dfb4dae  11      GDS, sign-off   -1.70   -30.68     n/a    8,927 *   0      117,779  55.3
                                        with --only
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 
