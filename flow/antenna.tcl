@@ -1,7 +1,12 @@
 # ==============================================================================
 # antenna.tcl
-# Port buffers and antenna repair after global routing
+# Far cells, port buffers and antenna repair after global routing
 # ==============================================================================
+
+# The repair after global routing legalizes what it resized
+global_route -start_incremental
+source [file join [file dirname [info script]] far_cells.tcl]
+global_route -end_incremental
 
 source [file join [file dirname [info script]] port_buffers.tcl]
 

@@ -154,6 +154,12 @@ export CAP_MARGIN  = 20
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
+# Cells further than this in um from the box of their nets' other pins are
+# moved back after the repairs on the global routes (far_cells.tcl). Placed
+# for wire length, a cell lies inside that box, so only cells that
+# legalization sent away are caught.
+export FAR_CELL_DISTANCE = 100
+
 # Global routing goes on with overflow, and the detailed router is judged by
 # its own violations. The route gate lists the overflow of the full route.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose \
