@@ -160,6 +160,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 # legalization sent away are caught.
 export FAR_CELL_DISTANCE = 100
 
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
 # Global routing goes on with overflow, and the detailed router is judged by
 # its own violations. The route gate lists the overflow of the full route.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose \

@@ -82,7 +82,7 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(PNR_FLOW) grt
 
 # The repair after detailed routing runs inside the routing stage
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS) flow/detail_route.tcl
 	rm -f $(PNR_RESULTS)/5_2_route.odb
 	$(PNR_FLOW) route
 
