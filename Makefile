@@ -43,11 +43,14 @@ verify-signoff:
 
 # The whole command on the routed layout. SIGNOFF_RECORD=1 writes the run's
 # figures to runs/signoff.csv, which is then committed with the layout change.
-SIGNOFF_RECORD ?=
+# At -j 8 its RTL check ran the machine out of memory; at -j 4 the whole run
+# completed in about an hour.
+SIGNOFF_RECORD    ?=
+SIGNOFF_RUN_CORES ?= 4
 
 .PHONY: signoff-run
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(PNR_VARIANT) -j $(SIGNOFF_CORES) \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(PNR_VARIANT) -j $(SIGNOFF_RUN_CORES) \
 	  $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/rlm
 
 # From the checkout to GDS, then the command and the project's own checks
