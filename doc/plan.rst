@@ -1167,10 +1167,10 @@ Outline (die)                              2,934.80 x    Section 9.1
 Utilization                                55.3 %        Run p6o
 Region densities                           74 / 18 / 13  Run p6o,
                                            %             section 9.5
-Global-route overflow                      8,927 tracks  Run p6o
+Global-route overflow                      8,927 tracks  Runs p6o to p7g
 Worst node loop path at ss                 -1.2 ns at    Run p4h, global
                                            level 1       route
 Logic power on the sustained workload      100 mW        Sign-off of run p4i
                                            (estimate)
-Static IR drop                             0.06 %        Sign-off of run p4i
+Static IR drop                             0.06 %        Sign-off of run p7g
 =========================================  ============  =====================

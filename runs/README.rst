@@ -29,9 +29,13 @@ of run p4i, whose figures ``signoff.csv`` records, in ``p4i_signoff.txt``.
 The estimates against the kit's extraction (the fit of runs p6a, p6b and
 p6d), synthesis against the fitted wire (run p6c), the repair on the routed
 layout (runs e6a and p6e), the port and reset fixes and the second
-electrical repair (runs p6f to p6o) are recorded in ``p6.rst``. Runs from
-p6c on were judged by sign-off with ``--only``, whose figures stand in the
-record; the table gives the flow's own.
+electrical repair (runs p6f to p6o) are recorded in ``p6.rst``. The far
+cells, the clock tree at the port registers, the tie cells' padding after
+routing (runs p7a to p7g) and the whole sign-off runs of runs p7d and p7g
+are recorded in ``p7.rst``, with excerpts of the whole runs in
+``p7d_signoff.txt`` and ``p7g_signoff.txt``. Runs from p6c on were judged by
+sign-off, whose figures stand in the records; the table gives the flow's
+own.
 
 1. Runs
 =======
@@ -176,6 +180,20 @@ p6n       2026-12-25  e1d0d0d  11      detailed        -3.65   -247.1     n/a   
                                        route, stopped
 p6o       2026-12-25  dfb4dae  11      GDS, sign-off   -1.70   -30.68     n/a    8,927 *   0      117,779  55.3
                                        with --only
+p7a       2026-12-25  none     11      detailed        -5.35   -216.3     n/a    7,908 *   489    n/a      n/a
+                                       route, stopped
+p7c       2026-12-25  none     11      detailed        -5.35   -216.3     n/a    7,908 *   n/a    n/a      n/a
+                                       route, stopped
+p7b       2026-12-25  none     11      detailed        -1.26   -74.4      n/a    9,022 *   728    n/a      n/a
+                                       route, stopped
+p7d       2026-12-25  2fe66a8  11      GDS, whole      -0.31   -14.21     n/a    8,927 *   0      117,779  55.3
+                                       sign-off
+p7e       2026-12-25  none     11      GDS, sign-off   -0.64   -29.79     n/a    8,927 *   0      117,779  55.3
+                                       with --only
+p7f       2026-12-25  none     11      global route,   n/a     n/a        n/a    8,927 *   n/a    117,779  55.3
+                                       stopped
+p7g       2026-12-25  e7406fb  11      GDS, whole      -0.52   -24.04     n/a    8,927 *   0      117,779  55.3
+                                       sign-off
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 
 2. Repeating a run

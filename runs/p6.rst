@@ -139,7 +139,7 @@ rin_ready gate onto the tree again, and replaced the buffer of
 6. Repair on the routed layout
 ==============================
 
-The laypnr repair on the extracted routed layout (``tools/route_eco.tcl``,
+The layout tool's repair on the extracted routed layout (``tools/route_eco.tcl``,
 after detailed routing) was tried on the routed database of run p4i (run
 e6a, by hand) and inside the flow of run p6e (run p6c's settings).
 
@@ -155,7 +155,7 @@ p6e    Routed: setup -1.120, hold +0.068, 559 pins. Rounds    Round 2 (hold
 Every round that buffered for slew lost about 0.8 ns of setup, and was
 undone. The repair now runs for setup and hold alone.
 
-A run with laypnr's high effort and a clock tree allowed 0.3 ns of useful
+A run with the layout tool's high effort and a clock tree allowed 0.3 ns of useful
 skew (run p6e) gave the same tree and the same repairs as run p6c to the
 last cell, since its estimates met timing after the tree, and was not
 taken further.

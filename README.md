@@ -13,66 +13,62 @@ the same register map, stream behaviour and cycle timing, at 100 MHz.
 ![Routed layout](doc/rlm_routed.png)
 
 The picture shows the signal wiring on met1 to met4 around the 14 SRAM
-macros of run p6o, the layout that the committed flow makes (made by
+macros of run p7g, the layout that the committed flow makes (made by
 `make routed-picture doc-picture`). The macro rows are flush with both core
 edges, B8 and the element store stand back to back at the west edge, and the
 output FIFO fills the east end beside the pixel gap (RLM engine design plan,
-section 9). The global-route overflow of the same run is shown below, summed over
-met1 to met4 in 10 um tiles with the macros in grey (made by
-`make congestion-picture`).
+section 9). The global-route overflow of the same floorplan (run p6o, whose
+global route run p7g repeats) is shown below, summed over met1 to met4 in
+10 um tiles with the macros in grey (made by `make congestion-picture`).
 
 ![Global-route overflow](doc/rlm_congestion.png)
 
 The block is **not signed off**. It reaches GDS at full size, and the whole
 sign-off command has run on it in both modes at all three corners. The last
-whole run, on the layout of run p4i (flow of commit `90cb47c`), passed 24
-checks (DRC, LVS, routing, grid, IR drop, power, equivalence, the bench,
-coverage, mutants, gate simulation, crossings, placement, macros,
-constraints and goals among them), and `runs/signoff.csv` records its
-figures; its report is excerpted in `runs/p4i_signoff.txt`. Since then
-synthesis builds for the wires that routing draws, the reset synchronizer
-stands at its pin, the port gates and port buffers are kept through repair,
-and the routed layout gets a repair on its extraction and a reroute of the
-SRAM input nets that the antenna check reads strictly (`runs/p6.rst`). The
-layout of run p6o, which the committed flow (commit `dfb4dae`) makes, was
-judged by the sign-off command with `--only slack,electrical,clocks,antenna`:
-setup misses by 1.771 ns on one stretched net and by 0.67 ns or less at the
-other 82 failing endpoints (TNS 13.7 ns, against 75.1 ns in run p4i), every
-other timing item passes, the antenna check passes, 435 pins break the slew
-limit and 2 the capacitance limit, and the clock checks are given below.
-Every miss stands in `signoff/pending`.
+whole run that completed, on the layout of run p7d (flow of commit
+`2fe66a8`), passed 25 checks and failed setup, DRC, clock and electrical
+items (`runs/p7d_signoff.txt`). The committed flow (commit `e7406fb`) makes
+the layout of run p7g, which adds the tie cells' padding through detailed
+routing; its whole run was lost to memory (`runs/p7.rst`, section 8), so it
+was judged with `--only` on every check that reads the layout or its
+netlist (`runs/p7g_signoff.txt`). Setup misses by 0.298 ns on 68 endpoints
+(TNS 7.8 ns, against 13.7 ns in run p6o), every other timing item passes,
+DRC, LVS, routing, antennas, the grid and IR drop pass, 400 pins break the
+slew limit, and the clock checks are given below. Every miss stands in
+`signoff/pending`. `runs/signoff.csv` still holds the figures of run p4i:
+those that the whole run of run p7d wrote there were lost before they were
+committed, and its excerpt stands in their place.
 
 ## Targets and results
 
 The targets of the specification are listed below against the latest
-measured figure. Timing, electrical, clock and antenna figures come from
-the sign-off command run with `--only slack,electrical,clocks,antenna` on
-the layout of run p6o (flow of commit `dfb4dae`); the other sign-off figures
-from the whole run on the layout of run p4i (flow of commit `90cb47c`,
-recorded in `runs/signoff.csv`), the port checks, equivalence and scan
-shift of a CI run on commit `dfb4dae`, and the bench runs. Timing through the SRAMs rests on their
-typical-only views and is an estimate.
+measured figure. Layout figures come from the sign-off command run with
+`--only` on the layout of run p7g (flow of commit `e7406fb`); the bench,
+coverage, mutant and RTL figures from the whole run of run p7d, whose RTL
+and netlist are the same; the port checks and scan shift from the project's
+own checks on run p7g and from a CI run on commit `dfb4dae`. Timing through
+the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -1.771 ns, 83 of 20,865 endpoints (TNS 13.7 ns); the worst is one net stretched by legalization, the next endpoint misses by 0.67 ns | p6o sign-off | Open |
-| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails | p6o sign-off | Open |
-| Scan shift | 40.0 ns on `clk` | Setup and hold met; the shift simulation passes all 16 chains (10,105 flops) | p6o sign-off, CI of `dfb4dae` (scan-shift) | Met |
-| Hold | 50 ps, also at ff | Met in both modes at all corners, +0.096 ns | p6o sign-off | Met |
-| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port | p6o sign-off | Met |
-| Port skew | 0.5 ns at the port registers | 0.703 ns on `clk`, 37 of 642 port registers over (the `rout_data` registers) | p6o sign-off | Open |
-| Slew and capacitance | 0.5 ns data slew, library capacitance | 435 pins over the slew limit at ss, 2 over capacitance | p6o sign-off | Open |
-| Clock slew | 150 ps at tt | 512.9 ps on 6 of 10,105 register clock pins, all behind one displaced register | p6o sign-off | Open |
-| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 55.3 % placed | layout check of run p6o | Met |
+| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -0.298 ns, 68 of 20,865 endpoints (TNS 7.8 ns); the worst is a leaf register that repair left 200 um from its pins | p7g sign-off | Open |
+| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails | p7g sign-off | Open |
+| Scan shift | 40.0 ns on `clk` | Setup and hold met; the shift simulation passes all 16 chains (10,105 flops) | p7g sign-off, `make scan-shift` on p7g | Met |
+| Hold | 50 ps, also at ff | Met in both modes at all corners, +0.091 ns | p7g sign-off | Met |
+| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port | p7g sign-off | Met |
+| Port skew | 0.5 ns at the port registers | 0.699 ns on `clk` at ss, 48 of 642 port registers over (the `rout_data` registers) | p7g sign-off | Open |
+| Slew and capacitance | 0.5 ns data slew, library capacitance | 400 pins over the slew limit at ss (97 at tt, 36 at ff); capacitance met | p7g sign-off | Open |
+| Clock slew | 150 ps at tt | 182.5 ps on 2 of 10,105 register clock pins, behind one `buf_1` leaf buffer | p7g sign-off | Open |
+| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 55.3 % placed | layout check of run p6o, whose placement p7g keeps | Met |
 | Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | layout check | Met |
-| Layers | signals met1 to met4, grid met4 and met5 | Layout check and routing check pass | p4i sign-off | Met |
-| Static IR drop | 3 % per rail, 10 mW per SRAM | 0.06 %, fed at the met5 pins, 289 mW | p4i sign-off | Met, estimate |
-| Routing, DRC, LVS | clean | No router violation in run p6o; routing, DRC and LVS pass in run p4i (SRAMs as black boxes); global route overflows by 8,927 tracks before detailed routing | p4i sign-off, p6o | Met but overflow |
-| Antennas | clean | No net over | p6o sign-off | Met |
-| Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16 | bench workload, `make bench-leaves16` | Met in RTL simulation |
-| First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | bench latency, `make bench-leaves16` | Met in RTL simulation |
-| Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p4i sign-off | Met |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist equal to the RTL; the RTL check passes 6 of 6 on the new netlist | CI of `dfb4dae` (eq-synth, eq-ihp, eq-flow), p6c `--only rtl` | Met |
+| Layers | signals met1 to met4, grid met4 and met5 | Layout check and routing check pass | p7g sign-off | Met |
+| Static IR drop | 3 % per rail, 10 mW per SRAM | 0.06 %, fed at the met5 pins, 294 mW | p7g sign-off | Met, estimate |
+| Routing, DRC, LVS | clean | No router violation; routing, DRC and LVS pass (SRAMs as black boxes); global route overflows by 8,927 tracks before detailed routing | p7g sign-off | Met but overflow |
+| Antennas | clean | No net over | p7g sign-off | Met |
+| Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16 | p7d sign-off, `make bench-leaves16` | Met in RTL simulation |
+| First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | p7d sign-off, `make bench-leaves16` | Met in RTL simulation |
+| Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p7d sign-off, gate simulation p7g | Met |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist of run p7g equal to the RTL; the RTL check passes 6 of 6 | CI of `dfb4dae` (eq-synth, eq-ihp), `make eq-flow` on p7g, p7d sign-off | Met |
 | Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | CI of `dfb4dae` (port-sim) | Met |
 
 The sizing parameter `LEAVES` is 11. The latency bound is stated at 16
@@ -83,9 +79,10 @@ cells of the requirements were an estimate. The 14 macros fix the smallest
 3:2 outline, the 56 % utilization then fixes the placed cell area, and 11
 leaves give that area; 8 leaves, the count nearest 85,000 placed cells,
 would leave the outline at 44 % (`runs/leaves8.rst` to `runs/leaves16.rst`).
-Synthesis gives 78,976 cells (commit `6fc9622`; 79,350 before it),
-placement 116,678 before the clock tree (run arr3f), and the routed layout
-of run p4i 119,667 with taps, fill and decap left out. The RTL was frozen at commit `0d78b2c`; the one change since, commit
+Synthesis gives 78,976 cells (commit `6fc9622`; 79,350 before it; the
+sign-off command counts 78,962), placement 116,678 before the clock tree
+(run arr3f), and the routed layout of run p4i 119,667 with taps, fill and
+decap left out. The RTL was frozen at commit `0d78b2c`; the one change since, commit
 `3aa6aa3`, gates the two stream handshakes with the core reset, because the
 bench run of both resets from a random start failed without it. The outline
 is set in `flow/config.mk`.
@@ -95,33 +92,30 @@ is set in `flow/config.mk`.
 The open items stand in `signoff/pending`, each with its figure and cause. In
 short:
 
-- Setup misses by 1.771 ns at the slow corner on one net: legalization after
-  global placement moved the register `gap_widened[13]` of leaf 4 430 um away
-  from every pin that it connects to, and the 690 um net costs 2.2 ns. The
-  next endpoint misses by 0.67 ns; those paths run between leaves through the
-  crossbar's arbitration, through the coalescer and through the merge tree's
-  upper levels.
-- Port skew of 0.703 ns on `clk`: the `rout_data` registers are clocked 0.7 ns
-  late behind a tree buffer that setup repair sized down, since the gates of
-  the output cones are held from repair.
-- Slew at 435 pins and capacitance at 2: nets that repair made or moved after
-  its last electrical pass and that routing took round the macros (worst a
-  net across the FIFO middle channel, 5.0 mm of wire for a 0.4 mm span), and
-  the stretched net above.
-- Clock slew of 512.9 ps at tt on the 6 clock pins behind the same displaced
-  register.
+- Setup misses by 0.298 ns at the slow corner. The worst path ends at the
+  register `gap_widened[13]` of leaf 4, which the repair on the global
+  routes legalized 480 um from its pins; the flow now moves such cells back
+  (`flow/far_cells.tcl`), but the nearest free site in the full west field
+  is still about 200 um away. The other misses run from the output buffer's
+  returned bank across the FIFO bank row to `rout_data`, and between leaves
+  through the crossbar's arbitration.
+- Port skew of 0.699 ns on `clk`: the `rout_data` registers are clocked 0.7 ns
+  late through a tree net that the router takes round the FIFO banks into a
+  `buf_2`, which the tree builder chose; repair does not change the tree
+  (`runs/p7.rst`, section 3).
+- Slew at 400 pins: mostly short nets whose drivers setup repair chose
+  against the estimate's lighter wire; the kit's extraction gives them 2.4
+  times the estimated slew at the median (`runs/p7.rst`, section 4).
+- Clock slew of 182.5 ps at tt on 2 clock pins behind a `buf_1` leaf buffer.
 - Global routing overflows by 8,927 tracks before detailed routing, most in
   the west third of the field, the strip beside B8 and the FIFO middle
-  channel (`runs/p6.rst`, section 11). The detailed router closes them in 15
-  minutes.
-- In the whole run the command reads the RTL beside the equivalence check,
-  and the two readers need about 38 GB of the machine's 47 GB, so the RTL
-  reader was killed for memory at -j 8 (runs s3a and s3e) and at -j 4 with
-  nothing else running (run p4i, 47.0 GB in use at the peak). At -j 2 the
-  reader survived (31.1 GB at the peak), but the whole run had not ended
-  after 76 minutes and was stopped. Run with `--only rtl` on the same
-  layout, the check passes all 6 items. It stays listed with a `tool:`
-  reason.
+  channel (`runs/p6.rst`, section 11). The detailed router closes them.
+- The whole command does not complete reliably on this machine: at -j 8 the
+  RTL check ran it out of memory, and at -j 4 one whole run completed in
+  62.5 minutes with every check judged and the RTL check passing 6 of 6 (run
+  p7d), while the next lost the command's own process to the kernel after
+  25 minutes (run p7g). It stays listed with a `tool:` reason, and the
+  layout of run p7g was judged with `--only`.
 - Flat timing across a hierarchy is not needed while the design has one
   level, and the SDC sets no clock-path slew limit; the clock tree report
   (`make clock-report`) gives insertion, skew and clock slew at each corner
