@@ -312,3 +312,12 @@ run therefore completes or not by how its checks meet in memory, and the
 ``tool:`` entry for it stays in ``signoff/pending`` with these figures.
 ``make signoff-run`` now uses ``-j 4`` (``SIGNOFF_RUN_CORES``), since ``-j 8``
 never completed.
+
+9. CI run
+=========
+
+A CI run from a clean clone of commit 320c6a3 with an empty home folder
+(``.ci/run``) passed 32 of 32 steps in 58 minutes. Its flow repeated run
+p7g to the flow's final report (-0.52 ns, TNS -24.04 ns), and the port
+check by simulation compared both netlists over all 60,906 cycles of the
+sustained workload.

@@ -46,7 +46,7 @@ measured figure. Layout figures come from the sign-off command run with
 `--only` on the layout of run p7g (flow of commit `e7406fb`); the bench,
 coverage, mutant and RTL figures from the whole run of run p7d, whose RTL
 and netlist are the same; the port checks and scan shift from the project's
-own checks on run p7g and from a CI run on commit `dfb4dae`. Timing through
+own checks on run p7g and from a CI run on commit `320c6a3`. Timing through
 the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Specification | Result | Run | State |
@@ -68,8 +68,8 @@ the SRAMs rests on their typical-only views and is an estimate.
 | Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16 | p7d sign-off, `make bench-leaves16` | Met in RTL simulation |
 | First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | p7d sign-off, `make bench-leaves16` | Met in RTL simulation |
 | Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p7d sign-off, gate simulation p7g | Met |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist of run p7g equal to the RTL; the RTL check passes 6 of 6 | CI of `dfb4dae` (eq-synth, eq-ihp), `make eq-flow` on p7g, p7d sign-off | Met |
-| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | CI of `dfb4dae` (port-sim) | Met |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal; the routed netlist of run p7g equal to the RTL; the RTL check passes 6 of 6 | CI of `320c6a3` (eq-synth, eq-ihp, eq-flow), p7d sign-off | Met |
+| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | CI of `320c6a3` (port-sim) | Met |
 
 The sizing parameter `LEAVES` is 11. The latency bound is stated at 16
 leaves, and the latency and workload runs are also simulated at 16 leaves on
