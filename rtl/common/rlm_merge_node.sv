@@ -215,32 +215,63 @@ module rlm_merge_node
     end
   end
 
+  // Nothing starts before column 0, so an entry there is safe to pass
+  logic [SIDES-1:0][LANES-1:0] zero_start;
+
+  always_comb begin
+    for (int side = 0; side < SIDES; side++) begin
+      for (int position = 0; position < LANES; position++) begin
+        zero_start[side][position] = window[side][position][FIRST_MSB:FIRST_LSB] == '0
+                                  && !marker[side][position];
+      end
+    end
+  end
+
   // right_lower[i][j]: right entry j starts before left entry i
+  // same_start[i][j]:  both start in the same column
   logic [LANES-1:0][LANES-1:0] right_lower;
+  logic [LANES-1:0][LANES-1:0] same_start;
 
   always_comb begin
     for (int left = 0; left < LANES; left++) begin
       for (int right = 0; right < LANES; right++) begin
         right_lower[left][right] = window[RIGHT][right][FIRST_MSB:FIRST_LSB]
                                  < window[LEFT][left][FIRST_MSB:FIRST_LSB];
+        same_start[left][right]  = window[RIGHT][right][FIRST_MSB:FIRST_LSB]
+                                == window[LEFT][left][FIRST_MSB:FIRST_LSB];
       end
     end
   end
 
-  // Candidates of the other side that go first. Equal starts go left first,
-  // and a marker goes after every candidate of its row.
+  // Equal starts go left first in one cycle and right first in the next, so
+  // that a row whose candidates share a start column drains both children.
+  logic right_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_first <= 1'b0;
+    end else begin
+      right_first <= !right_first;
+    end
+  end
+
+  // Candidates of the other side that go first. A marker goes after every
+  // candidate of its row.
+  logic [LANES-1:0][LANES-1:0] right_before;
   logic [LANES-1:0][LANES-1:0] right_ahead;
   logic [LANES-1:0][LANES-1:0] left_ahead;
 
   always_comb begin
     for (int left = 0; left < LANES; left++) begin
       for (int right = 0; right < LANES; right++) begin
-        right_ahead[left][right] = current[RIGHT][right]
-                                && !marker[RIGHT][right]
-                                && (marker[LEFT][left] || right_lower[left][right]);
-        left_ahead[right][left]  = current[LEFT][left]
-                                && !marker[LEFT][left]
-                                && !right_lower[left][right];
+        right_before[left][right] = right_lower[left][right]
+                                 || (right_first && same_start[left][right]);
+        right_ahead[left][right]  = current[RIGHT][right]
+                                 && !marker[RIGHT][right]
+                                 && (marker[LEFT][left] || right_before[left][right]);
+        left_ahead[right][left]   = current[LEFT][left]
+                                 && !marker[LEFT][left]
+                                 && !right_before[left][right];
       end
     end
   end
@@ -251,9 +282,14 @@ module rlm_merge_node
 
   // Entry k with c entries of the other side ahead of it has rank k + c. It
   // is safe to pass only when the other window shows an entry of the same row
-  // that does not go before it, so the picked entries form a prefix of the
-  // merge order. A right marker never passes itself: it leaves with the left
-  // one, which ranks after every candidate of the row.
+  // that does not start before it, or that side's marker, because every later
+  // entry of that side starts no earlier. That evidence is either the first
+  // entry of the other side behind it or, when the other window shows no more
+  // of the row, the last entry ahead of it with the same start. Without the
+  // second case a row whose candidates all start in one column (runs clipped
+  // at column 0) would pass one leaf at a time. A right marker never passes
+  // itself: it leaves with the left one, which ranks after every candidate
+  // of the row.
   logic [LANES-1:0][LANES-1:0] left_pick;
   logic [LANES-1:0][LANES-1:0] right_pick;
 
@@ -265,14 +301,18 @@ module rlm_merge_node
         left_pick[position][position+ahead] =
             current[LEFT][position]
             && (ahead == 0 || right_ahead[position][(ahead+LANES-1)%LANES])
-            && !right_ahead[position][ahead]
-            && current[RIGHT][ahead];
+            && ((!right_ahead[position][ahead] && current[RIGHT][ahead])
+                || (ahead != 0 && !current[RIGHT][ahead] && !marker[LEFT][position]
+                    && same_start[position][(ahead+LANES-1)%LANES])
+                || (ahead == 0 && !current[RIGHT][0] && zero_start[LEFT][position]));
         right_pick[position][position+ahead] =
             current[RIGHT][position]
             && !marker[RIGHT][position]
             && (ahead == 0 || left_ahead[position][(ahead+LANES-1)%LANES])
-            && !left_ahead[position][ahead]
-            && current[LEFT][ahead];
+            && ((!left_ahead[position][ahead] && current[LEFT][ahead])
+                || (ahead != 0 && !current[LEFT][ahead]
+                    && same_start[(ahead+LANES-1)%LANES][position])
+                || (ahead == 0 && !current[LEFT][0] && zero_start[RIGHT][position]));
       end
     end
   end
