@@ -5,6 +5,10 @@
 
 module rlm_merge_node
   import rlm_pkg::*;
+#(
+  parameter int LEFT_LEAVES  = 1,
+  parameter int RIGHT_LEAVES = 1
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -243,15 +247,25 @@ module rlm_merge_node
     end
   end
 
-  // Equal starts go left first in one cycle and right first in the next, so
-  // that a row whose candidates share a start column drains both children.
-  logic right_first;
+  // Equal starts go right first in RIGHT_LEAVES of every LEFT_LEAVES +
+  // RIGHT_LEAVES cycles and left first in the others, spread evenly. A row
+  // whose candidates share a start column then drains every leaf at about
+  // the same rate, so leaves that share a bank are not left until last.
+  localparam int SHARE_TOTAL = LEFT_LEAVES + RIGHT_LEAVES;
+  localparam int SHARE_W     = $clog2(SHARE_TOTAL + 1);
+
+  logic [SHARE_W-1:0] share;
+  logic               right_first;
+
+  assign right_first = int'(share) + RIGHT_LEAVES >= SHARE_TOTAL;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      right_first <= 1'b0;
+      share <= '0;
+    end else if (right_first) begin
+      share <= SHARE_W'(int'(share) + RIGHT_LEAVES - SHARE_TOTAL);
     end else begin
-      right_first <= !right_first;
+      share <= SHARE_W'(int'(share) + RIGHT_LEAVES);
     end
   end
 

@@ -52,15 +52,23 @@ module rlm_merge_tree
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     for (genvar node = 0; node < SLOTS; node++) begin : g_node
 
-      localparam int  LEFT_CHILD  = 2 * node;
-      localparam int  RIGHT_CHILD = 2 * node + 1;
-      localparam bit  IN_TREE     = node < (SLOTS >> level);
-      localparam bit  HAS_LEFT    = IN_TREE && ((LEFT_CHILD << (level - 1)) < LEAVES);
-      localparam bit  HAS_RIGHT   = IN_TREE && ((RIGHT_CHILD << (level - 1)) < LEAVES);
+      localparam int  LEFT_CHILD   = 2 * node;
+      localparam int  RIGHT_CHILD  = 2 * node + 1;
+      localparam bit  IN_TREE      = node < (SLOTS >> level);
+      localparam bit  HAS_LEFT     = IN_TREE && ((LEFT_CHILD << (level - 1)) < LEAVES);
+      localparam bit  HAS_RIGHT    = IN_TREE && ((RIGHT_CHILD << (level - 1)) < LEAVES);
+
+      // Leaves under each child
+      localparam int  SPAN         = 1 << (level - 1);
+      localparam int  LEFT_LEAVES  = (LEAVES - LEFT_CHILD * SPAN < SPAN) ? LEAVES - LEFT_CHILD * SPAN : SPAN;
+      localparam int  RIGHT_LEAVES = (LEAVES - RIGHT_CHILD * SPAN < SPAN) ? LEAVES - RIGHT_CHILD * SPAN : SPAN;
 
       if (HAS_LEFT && HAS_RIGHT) begin : g_merge
 
-        rlm_merge_node u_node (
+        rlm_merge_node #(
+          .LEFT_LEAVES  (LEFT_LEAVES),
+          .RIGHT_LEAVES (RIGHT_LEAVES)
+        ) u_node (
           .clk         (clk),
           .rst_n       (rst_n),
           .scan_en     (scan_en),
