@@ -80,13 +80,37 @@ doc-picture:
 
 FLOW_REPORTS := $(BUILD)/flow/reports/sky130hd/rlm/$(PNR_VARIANT)
 
-# Negative slack of the flow passes only while signoff/pending holds it open
-.PHONY: flow-slack flow-slack-final
+# Negative setup or hold slack of the flow passes only while a row of
+# signoff/pending lists that check of that stage at the same or a worse
+# figure. The stages have rows of their own, because the placed design is
+# timed before the clock tree and the repairs on the global routes.
+.PHONY: flow-slack flow-slack-final flow-slack-bad
 flow-slack:
-	scripts/check_flow_slack.sh $(FLOW_REPORTS)/3_detailed_place.rpt signoff/pending
+	scripts/check_flow_slack.sh $(PNR_LOGS)/3_5_place_dp.json detailedplace \
+	  $(FLOW_REPORTS)/3_detailed_place.rpt signoff/pending flow-place
 
 flow-slack-final:
-	scripts/check_flow_slack.sh $(FLOW_REPORTS)/6_finish.rpt signoff/pending
+	scripts/check_flow_slack.sh $(PNR_LOGS)/6_report.json finish \
+	  $(FLOW_REPORTS)/6_finish.rpt signoff/pending flow-final
+
+# The gate must pass the good case, and fail on a hold miss that the case's
+# list leaves out and on setup slack worse than the figure it lists
+FLOW_SLACK_CASE = scripts/check_flow_slack.sh tests/cases/flow_slack_$(1).json detailedplace \
+                  tests/cases/flow_slack_$(1).rpt tests/cases/flow_slack_pending flow-place
+
+flow-slack-bad:
+	mkdir -p $(LAYOUT_DIR)
+	$(call FLOW_SLACK_CASE,good)
+	if $(call FLOW_SLACK_CASE,hold) > $(LAYOUT_DIR)/flow_slack_hold.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/flow_slack_hold.log; echo "The slack gate passed a hold miss"; exit 1; fi
+	cat $(LAYOUT_DIR)/flow_slack_hold.log
+	grep -q '^FAIL hold slack -0.112518 ns is negative' $(LAYOUT_DIR)/flow_slack_hold.log
+	test "$$(grep -c '^FAIL' $(LAYOUT_DIR)/flow_slack_hold.log)" = 1
+	if $(call FLOW_SLACK_CASE,setup) > $(LAYOUT_DIR)/flow_slack_setup.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/flow_slack_setup.log; echo "The slack gate passed setup worse than listed"; exit 1; fi
+	cat $(LAYOUT_DIR)/flow_slack_setup.log
+	grep -q '^FAIL setup slack -3.10427 ns is worse than the -0.298 ns' $(LAYOUT_DIR)/flow_slack_setup.log
+	test "$$(grep -c '^FAIL' $(LAYOUT_DIR)/flow_slack_setup.log)" = 1
 
 # Global routing, which passes on overflow only while signoff/pending lists it
 .PHONY: route-gate
@@ -109,10 +133,11 @@ route-check:
 # Every step runs, and the closing line counts the steps that passed
 CI_STEPS := lock verify-signoff bench-leaves16 bench-leaves16-bad \
             synth eq-synth synth-ihp eq-ihp port-sim port-sim-bad \
-            place check-layout check-layout-bad flow-slack early-signoff \
-            cts route-gate route-check route-wiring-bad final flow-slack-final \
-            eq-flow eq-flow-bad scan-shift scan-shift-bad xprop xprop-bad \
-            handoff check-views check-views-bad clock-report clock-report-bad
+            place check-layout check-layout-bad flow-slack flow-slack-bad \
+            early-signoff cts route-gate route-check route-wiring-bad final \
+            flow-slack-final eq-flow eq-flow-bad scan-shift scan-shift-bad \
+            xprop xprop-bad handoff check-views check-views-bad \
+            clock-report clock-report-bad
 
 .PHONY: ci
 ci:
