@@ -192,7 +192,7 @@ module rlm_tb;
   // ==========================================================================
 
   // Each run has an initial block of its own, because the simulator inlines
-  // every task into its caller and a single caller of all twelve runs takes
+  // every task into its caller and a single caller of every run takes
   // several minutes to compile
   bit run_started  = 1'b0;
   bit run_finished = 1'b0;
@@ -213,6 +213,7 @@ module rlm_tb;
   `RLM_TB_RUN(splits)
   `RLM_TB_RUN(frames)
   `RLM_TB_RUN(rate3)
+  `RLM_TB_RUN(clipped)
   `RLM_TB_RUN(dense_malformed)
   `RLM_TB_RUN(core_reset)
   `RLM_TB_RUN(fabric_reset)
@@ -240,7 +241,7 @@ module rlm_tb;
     join_none
 
     case (test_name)
-      "workload", "latency", "random", "equal_starts", "splits", "frames", "rate3",
+      "workload", "latency", "random", "equal_starts", "splits", "frames", "rate3", "clipped",
       "dense_malformed", "core_reset", "fabric_reset", "both_resets", "registers": ;
       default: begin
         fail($sformatf("no run named '%s'", test_name));

@@ -677,6 +677,99 @@
       end
     end
     check_errors("after the single-leaf frames");
+
+    // The sign-off bench list is full at twelve runs, so the clipped frames
+    // also run here
+    test_clipped();
+  endtask
+
+  // ==========================================================================
+  // Rate of candidates clipped at column 0
+  // ==========================================================================
+
+  // Segment k reads row offset k mod 8, so a row below the top seven reads
+  // eight banks. Erosion takes origin 7 so that output row y waits for input
+  // row y, as in dilation with origin 0.
+  function automatic setup_t clipped_setup(bit erode, int left, int right);
+    setup_t setup = new_setup(erode, 16384, 8, erode ? 7 : 0, 6);
+    for (int k = 0; k < MAX_SEGMENTS; k++) begin
+      add_segment(setup, k % 8, left, right);
+    end
+    return setup;
+  endfunction
+
+  // Two-pixel runs at a pitch of 8 columns
+  function automatic run_list_t pitched_row(int first, int runs);
+    run_list_t row;
+    for (int k = 0; k < runs; k++) begin
+      row.push_back('{first: first + 8 * k, last: first + 8 * k + 1});
+    end
+    return row;
+  endfunction
+
+  // One frame alone in the window, held to the stated rate
+  task automatic clipped_window(string name, setup_t setup, run_list_t row, int rows, inout real worst);
+    setup_t      setups[$];
+    frame_rows_t frames[$];
+    run_list_t   image[$];
+    real         bound_cycles;
+    real         ratio;
+    longint      cycles;
+
+    for (int r = 0; r < rows; r++) begin
+      image.push_back(row);
+    end
+    setups.push_back(setup);
+    frames.push_back(image);
+    wait_drained();
+    window_open();
+    run_sequence(setups, frames);
+    wait_drained();
+
+    bound_cycles = window_bound_cycles();
+    cycles       = last_out_cycle - window_first_in;
+    ratio        = real'(cycles) / bound_cycles;
+    $display("FIGURE %s_candidates_per_kcycle %0d", name, int'(window_rate()));
+    note($sformatf("%s: %0d candidates in %0d cycles, the stated rate gives %0.0f (%0.1f %%)",
+                   name, window_candidates, cycles, bound_cycles, 100.0 * ratio));
+    if (ratio < 0.99) begin
+      fail($sformatf("%s merged faster than min(4, B) allows: %0d cycles, bound %0.0f", name, cycles, bound_cycles));
+    end
+    if (ratio > 1.15) begin
+      fail($sformatf("%s took %0d cycles, over 115%% of the stated %0.0f", name, cycles, bound_cycles));
+    end
+    if (ratio > worst) begin
+      worst = ratio;
+    end
+  endtask
+
+  task automatic test_clipped();
+    setup_t    setup;
+    run_list_t row;
+    real       worst = 0.0;
+
+    enable_input();
+    source_gap_percent = 0;
+    sink_force         = 1;
+
+    // Every widened run starts at column 0
+    setup = clipped_setup(1'b0, 16383, 0);
+    row   = pitched_row(1000, 150);
+    clipped_window("clipped_dilate", setup, row, 14, worst);
+
+    // The right extension clips every gap in erosion. A run at the line end
+    // keeps the eroded rows from being empty.
+    setup = clipped_setup(1'b1, 0, 16383);
+    row.push_back('{first: 16000, last: 16383});
+    clipped_window("clipped_erode", setup, row, 14, worst);
+
+    // The first 24 of 150 runs clipped
+    setup = clipped_setup(1'b0, 200, 0);
+    row   = pitched_row(10, 150);
+    clipped_window("clipped_partial", setup, row, 10, worst);
+
+    $display("FIGURE clipped_bound_percent %0d", int'($ceil(100.0 * worst)));
+    check_errors("after the clipped frames");
   endtask
 
   // ==========================================================================
