@@ -1,6 +1,6 @@
 # ============================================================================
 # leaves.mk
-# Latency and workload runs at a chosen leaf count
+# Latency and rate runs at a chosen leaf count
 # ============================================================================
 
 LEAVES_DIR          := $(BUILD)/leaves
@@ -9,15 +9,22 @@ LEAVES_THREADS      ?= 4
 LEAVES_LIMIT_S      ?= 600
 LEAVES_PERIOD_NS    ?= 10
 
-# Runs and seeds as in the sign-off bench list
+# Runs and seeds as in the sign-off bench list. The clipped frames have no
+# entry of their own there and run at the end of the rate3 run, so they take
+# its seed.
 LEAVES_LATENCY_SEED  ?= 2
 LEAVES_WORKLOAD_SEED ?= 1
+LEAVES_CLIPPED_SEED  ?= 7
 LEAVES_LATENCY_RUN   ?= +test=latency +seed=$(LEAVES_LATENCY_SEED)
 LEAVES_WORKLOAD_RUN  ?= +test=workload +seed=$(LEAVES_WORKLOAD_SEED)
+LEAVES_CLIPPED_RUN   ?= +test=clipped +seed=$(LEAVES_CLIPPED_SEED)
 
 # Limits of the specification
 LEAVES_LATENCY_MAX  ?= 10
 LEAVES_RATE_MIN     ?= 3600
+
+# Worst cycles of a clipped frame, in percent of the stated rate's
+LEAVES_CLIPPED_MAX  ?= 115
 
 LEAVES_SOURCES := $(wildcard rtl/common/*.sv rtl/sky130/*.sv tb/models/*.sv tb/rlm_tb_*.svh) \
                   rtl/files_sky130.f model/rlm_model.sv tb/rlm_tb.sv
@@ -92,9 +99,11 @@ define LEAVES_BENCH
 	@test -f $(LEAVES_CELL_MODELS)/sky130_fd_sc_hd.v || { echo "Cell models not found in $(LEAVES_CELL_MODELS)"; exit 1; }
 	@$(call LEAVES_SIM,$(1),latency,$(LEAVES_LATENCY_SEED),$(LEAVES_LATENCY_RUN))
 	@$(call LEAVES_SIM,$(1),workload,$(LEAVES_WORKLOAD_SEED),$(LEAVES_WORKLOAD_RUN))
+	@$(call LEAVES_SIM,$(1),clipped,$(LEAVES_CLIPPED_SEED),$(LEAVES_CLIPPED_RUN))
 	@failed=0; \
 	$(call LEAVES_CHECK,$(1),latency,first_run_latency_cycles,-le,$(LEAVES_LATENCY_MAX),over); \
 	$(call LEAVES_CHECK,$(1),workload,candidates_per_kcycle,-ge,$(LEAVES_RATE_MIN),under); \
+	$(call LEAVES_CHECK,$(1),clipped,clipped_bound_percent,-le,$(LEAVES_CLIPPED_MAX),over); \
 	[ $$failed -eq 0 ] && echo "BENCH LEAVES $(1) PASS" || { echo "BENCH LEAVES $(1) FAIL"; exit 1; }
 endef
 
@@ -117,4 +126,5 @@ bench-leaves16-bad:
 	cat $(LEAVES_DIR)/bad.log
 	grep -q '^FAIL first_run_latency_cycles [0-9]* is over 9$$' $(LEAVES_DIR)/bad.log
 	grep -q '^FIGURE candidates_per_kcycle ' $(LEAVES_DIR)/bad.log
+	grep -q '^FIGURE clipped_bound_percent ' $(LEAVES_DIR)/bad.log
 	test "$$(grep -c '^FAIL' $(LEAVES_DIR)/bad.log)" = 1
