@@ -38,11 +38,11 @@ The serious findings are listed below.
        holds a later one, nothing leaves and the tree stops. Runs clipped at
        column 0 stop it the same way.
      - Serious
-     - Merge order breaks ties towards the left child. A left candidate
-       leaves when the right window shows one that does not precede it or the
-       right marker, and a right candidate when the left window shows a
-       strictly later one or the left marker. Each node asserts that it moves
-       whenever both windows hold an entry and its parent has room.
+     - A candidate of either child leaves when the other window shows one of
+       the same row that does not start before it, or the other marker, or
+       when it starts at column 0. Equal starts in one cycle go left first
+       and right first in turn. Each node asserts that it moves whenever both
+       windows hold an entry and its parent has room.
      - equal_starts, with the node assertion active in every run
    * - R2
      - A child that writes only when its parent has four free entries loses
@@ -297,6 +297,24 @@ between the units and the reset rules, and are listed in the same form.
      - fabric_reset, with ``frst_n`` in each ``fclk`` cycle of SEGMENT reads
        and writes while frames stream. No run forces such an access to meet
        an element load
+   * - F6
+     - A wide left extension near the start of a line cuts every widened run
+       at column 0, so every candidate of a row starts in one column. With
+       equal starts strictly left first, a right candidate waits for a left
+       one that starts later, and each node passes its children's rows one
+       after the other. Rows on eight banks then merge at one candidate per
+       cycle against the four that the stated rate gives. Erosion meets the
+       same through the right extension.
+     - Serious
+     - A candidate also leaves when the other window shows no more of the
+       row and its last entry ahead has the same start, or when it starts at
+       column 0. Equal starts go right first in a share of the cycles equal
+       to the right child's share of the node's leaves, so every leaf drains
+       at about the same rate.
+     - rate3, whose clipped frames in dilation, erosion and with a sixth of
+       the runs cut are held to 115 % of the stated cycles, at 11 leaves and
+       at 16 (``make bench-leaves16``); the merge tree unit testbench
+       (``zero_starts``)
 
 3. Runs
 =======
@@ -314,7 +332,9 @@ random            Random images, widths, elements, modes and stalls
 equal_starts      Equal first columns across many leaves, runs clipped at 0
 splits            Candidate splits of 4:1 and 3:1 between the tree halves
 frames            Back-to-back frames that change settings, short frames
-rate3             Three-row element on three banks, rate against the bound
+rate3             Three-row element on three banks, and frames whose runs are
+                  cut at column 0 (also run alone as clipped), rate against
+                  the bound
 dense_malformed   Rows over 512 runs, malformed runs, EMPTY without ROW_END
 core_reset        ``rst_n`` alone at its minimum length, in mid-traffic
 fabric_reset      ``frst_n`` alone at its minimum length in each transfer cycle

@@ -32,6 +32,9 @@ erosion its Minkowski difference, the complement of the dilation of the
 complemented image by the reflected element. An element with no segment
 gives an empty image in dilation and a full image in erosion.
 
+In a build with another leaf count ``LEAVES``, 11 reads ``LEAVES`` in this
+section and in sections 5.3 and 6, and 13 in section 5.3 reads ``LEAVES`` + 2.
+
 2. Ports
 ========
 
@@ -115,12 +118,14 @@ ERROR.RUN (section 5.3), while the flags of its beat still take effect.
 Abutting runs (FIRST equal to the previous LAST plus 1) are accepted.
 
 A beat with EMPTY carries no run, and its FIRST and LAST are ignored. A beat
-with EMPTY and without ROW_END has no effect. A beat with EMPTY and ROW_END
-ends the row, which is empty when none of its runs was kept.
+with EMPTY and without ROW_END adds nothing to its row, but as the first beat
+of a frame it starts the frame. A beat with EMPTY and ROW_END ends the row,
+which is empty when none of its runs was kept.
 
-A row holds at most 512 runs. Runs after the 512th of a row are dropped, the
-row is marked dense and ERROR.DENSE is set. Every output row that reads a
-dense row carries DENSE on its row-end word.
+A row holds at most 512 runs. Only well-formed runs count towards the 512.
+A well-formed run after the 512th of a row is dropped, the row is marked
+dense and ERROR.DENSE is set. Every output row that reads a dense row carries
+DENSE on its row-end word.
 
 A frame starts with the first beat accepted after a core reset, after a beat
 with FRAME_END, or after the beats that RESYNC discards. Clearing CTRL.ENABLE
@@ -128,8 +133,9 @@ in the middle of a frame only pauses it, and the frame goes on when ENABLE is
 set again. The height ``H`` of a frame is its number of rows, at most 65,535.
 
 ``rin_ready`` is low in the cycle after a beat with FRAME_END is accepted,
-unless that beat was discarded. The first beat of the next frame is therefore
-accepted two cycles after the last beat of the previous frame at the earliest.
+unless that beat was discarded or RESYNC was written in the cycle that
+accepted it. The first beat of the next frame is therefore accepted two
+cycles after the last beat of the previous frame at the earliest.
 
 3.2 Output word
 ---------------
@@ -221,8 +227,10 @@ misaligned address ends with ERROR. Every other NONSEQ or SEQ transfer
 crosses to the core clock and takes wait states, unless the core is in reset
 (section 4.2). IDLE and BUSY transfers end with a zero-wait OKAY. HBURST,
 HPROT and HMASTLOCK are ignored. An ERROR response takes two cycles, as
-AHB-Lite requires. A read of an unmapped address, or a write to one, ends
-with ERROR. Writes to read-only fields are ignored.
+AHB-Lite requires. A transfer of another size or a misaligned one gets it
+without wait states, and one refused for a core reset after one wait state or
+more. A read of an unmapped address, or a write to one, ends with ERROR.
+Writes to read-only fields are ignored.
 
 A transfer that crosses is answered in the core 1 ``clk`` cycle after its
 request for a register, 2 cycles for a SEGMENT write and 4 cycles for a
@@ -293,10 +301,10 @@ section 6.
 
 When RESYNC is written as 1 together with ENABLE, the engine accepts beats and
 discards them up to and including the next beat with FRAME_END, and the
-following beat starts a frame. RESYNC reads 1 while beats are discarded and
-clears itself after that frame end. A write of RESYNC as 0 does not cancel a
-discard, and RESYNC written as 1 without ENABLE is ignored. Clearing ENABLE
-during a discard pauses it.
+following beat starts a frame. Discarded beats set no ERROR flag. RESYNC
+reads 1 while beats are discarded and clears itself after that frame end. A
+write of RESYNC as 0 does not cancel a discard, and RESYNC written as 1
+without ENABLE is ignored. Clearing ENABLE during a discard pauses it.
 
 When RESYNC cuts a frame that has started, the beats of its incomplete row are
 dropped and the frame ends after its ``H`` complete rows. The frame end is
@@ -320,7 +328,9 @@ above HEIGHT_M1 is not used. Each of these sets ERROR.ELEMENT. A SEGMENTS or
 ORIGIN value out of range sets it at the edge that accepts the first beat of
 the frame. OFFSET is checked during the element load, so an OFFSET out of
 range in segment ``i`` (counted from 0) sets it ``i`` + 3 cycles after that
-edge, and 13 cycles after it at most.
+edge, and 13 cycles after it at most. LOADING is 1 from the cycle after the
+edge that accepts a frame's first beat, for SEGMENTS + 2 cycles (SEGMENTS
+after its clamp), or for 1 cycle when SEGMENTS is 0.
 
 5.4 When settings take effect
 -----------------------------
@@ -328,7 +338,9 @@ edge, and 13 cycles after it at most.
 CTRL takes effect in the cycle after the write. MODE, LAST_COLUMN, ELEMENT
 and the element store are read when the first beat of a frame is accepted, so
 they apply to the next frame that starts after the write. A write in the
-same ``clk`` cycle as a first beat applies to the frame after that one.
+same ``clk`` cycle as a first beat applies to the frame after that one. For a
+SEGMENT write this is the cycle of its request (section 5.1), as for a
+register.
 
 6. Shared resources and ordering
 ================================
@@ -347,12 +359,16 @@ Settings write and first beat in one cycle  The frame uses the old settings
 Input row and a bank still read             ``rin_ready`` is low until a bank is free
 Output buffer full                          The merge stalls, no run is lost
 Output buffer empty                         ``rout_valid`` is low
-Next frame's first beat while the leaves    ``rin_ready`` is low until the leaves
-have not switched to the previous frame     have switched
+First beat before the leaves have switched  ``rin_ready`` is low until the leaves
+                                            have switched to the previous frame
 AHB transfer during a core reset            ERROR
 AHB transfer in flight at a core reset      ERROR, or OKAY with the data of
                                             before the reset. Either can occur
 AHB write in flight at a fabric reset       The write may or may not take effect
+ERROR flag written 1 and set in one cycle   The flag stays set
+RESYNC write and discard end in one cycle   A new discard starts after the
+                                            FRAME_END beat that ends the
+                                            discard
 ==========================================  ===================================
 
 7. Rate and latency
@@ -361,15 +377,17 @@ AHB write in flight at a fabric reset       The write may or may not take effect
 A row whose segments read ``B`` different row banks merges at most
 min(4, ``B``) candidate intervals per cycle, and the output carries at most
 two runs per cycle. A row with ``N`` candidate intervals and ``M`` output runs
-therefore takes about max(``N``/min(4, ``B``), ``M``/2) cycles.
+therefore takes about max(``N``/min(4, ``B``), ``M``/2) cycles. The
+candidates pass in column order, so a stretch of columns whose candidates
+come from fewer banks passes at one candidate per cycle from each of them.
 
 The first-run latency L is counted inside the block, from the clock edge at
 which a row bank captures the first read address of an output row to the edge
 at which the output buffer writes the row's first run into its memory. L is
 at most 10 cycles at 11 leaves in the latency case. That case is a dilation
-row whose first two candidates in merge order belong to different output runs
-and come from leaves on different banks, with the engine otherwise idle and
-``rout_ready`` high.
+row whose first two candidates in column order belong to different output
+runs and come from leaves on different banks, with the engine otherwise idle
+and ``rout_ready`` high.
 
 Only the ports can be observed, so the stages between the ports and the two
 ends of L are design constants. They are listed below for the latency case,

@@ -222,6 +222,7 @@ Bits     Field     Meaning
 
 Every leaf stream and every node output carries the candidates of row k in
 non-decreasing order of FIRST, then one marker, then the candidates of row k+1.
+The order among candidates with equal FIRST is free.
 Rows follow each other through the queues, and the tree is not drained
 between rows.
 
@@ -264,15 +265,20 @@ out_free      in     4                   Free entries of the parent's queue
 
 A node holds a queue of ``QUEUE_DEPTH`` = 8 entries for each child. In each
 cycle it looks at the first four entries of both queues (the windows) and
-passes up to min(4, ``out_free``) candidates in merge order. Merge order sorts
-by FIRST, and on equal FIRST the left child's candidate goes first. A left
-candidate may go when the right window shows a candidate with FIRST greater
-than or equal to its own, or the right marker. A right candidate may go when
-the left window shows a candidate with a strictly greater FIRST, or the left
-marker. Entries behind a marker belong to the next row and are not compared.
-The node passes one marker once the markers of both children for that row
-are at the heads of their queues, and it may pass the candidates in front of
-them in the same cycle.
+passes up to min(4, ``out_free``) candidates. A candidate of either child may
+go when the other child's window shows a candidate of the same row that does
+not start before it, or the other child's marker, because every later
+candidate of that child starts no earlier. A candidate with FIRST 0 may go
+even when the other window is empty, since no candidate starts earlier.
+Entries behind a marker belong to the next row and are not compared. The
+candidates picked from both windows go out in order of FIRST in lanes 0 to 3.
+On equal FIRST the left child's candidate goes first in one cycle and the
+right child's in the next (a toggle register in each node), so that a row
+whose candidates share one start column, such as runs cut at column 0 by a
+wide extension, drains both children at once rather than one leaf after the
+other. The node passes one marker once the markers of both children for that
+row are at the heads of their queues, and it may pass the candidates in
+front of them in the same cycle.
 
 The node decides what to pop in the cycle in which it compares, with no
 pipeline stage in between. The path runs from the queue registers through the
@@ -281,8 +287,8 @@ of the parent's queue. It is built from rank computation with one-hot AND-OR
 selects rather than priority mux chains, because it must fit the 7.7 ns
 budget of section 13. Each node asserts that it passes at least one candidate
 or marker whenever both windows hold an entry and ``out_free`` is above 0.
-This is the property that fails on equal first columns when ties have no
-order.
+Because an equal FIRST in the other window lets a candidate go, the head
+that ranks first in the cycle can always go.
 
 3.5 Leaf
 --------
@@ -522,12 +528,12 @@ Edge  Stage
 
 The bound of 10 cycles therefore holds with no spare cycle. It holds for the
 case that the interface specification states (section 7), where the first two
-candidates in merge order belong to different output runs and come from leaves
-on different banks, so that neither waits for a bank or for a later candidate.
-A candidate from leaves 8 to 10 reaches the coalescer one or two edges
-earlier, because the pass-through positions of the tree (section 2) hold no
-queue. A fifth tree level would add an edge, which is why ``LEAVES`` stays at
-or below 16.
+candidates in column order belong to different output runs and come from
+leaves on different banks, so that neither waits for a bank or for a later
+candidate. A candidate from leaves 8 to 10 reaches the coalescer one or two
+edges earlier, because the pass-through positions of the tree (section 2)
+hold no queue. A fifth tree level would add an edge, which is why ``LEAVES``
+stays at or below 16.
 
 The stages between the ports and the two ends of this count are listed below.
 Together with the count itself they make up the port latency that the
@@ -749,9 +755,11 @@ Core reset state     clk to fclk   Two-stage synchronizer on ``fclk``,
 The fabric side samples an address phase when ``ahb_sel``, ``ahb_ready`` and
 ``ahb_trans[1]`` are high. A transfer that is not a word or not word-aligned,
 or one that meets the core in reset as the fabric side sees it, ends with a
-two-cycle ERROR without crossing. Any other transfer holds its address, write
-flag and write data (taken in the data phase) in fabric registers and raises
-the request.
+two-cycle ERROR without crossing. The first gets the ERROR without wait
+states. The second gets it after one wait state or more, because the fabric
+side checks the core reset state only from the first cycle of the data
+phase. Any other transfer holds its address, write flag and write data
+(taken in the data phase) in fabric registers and raises the request.
 The core side sees the request rise, passes the held words to the control
 unit with one ``reg_req`` pulse, takes ``reg_rdata`` and ``reg_error`` into
 held core registers when ``reg_done`` comes, and raises the acknowledge. The
