@@ -248,9 +248,11 @@ module rlm_merge_node
   end
 
   // Equal starts go right first in RIGHT_LEAVES of every LEFT_LEAVES +
-  // RIGHT_LEAVES cycles and left first in the others, spread evenly. A row
-  // whose candidates share a start column then drains every leaf at about
-  // the same rate, so leaves that share a bank are not left until last.
+  // RIGHT_LEAVES cycles in which the node writes its parent, and left first
+  // in the others, spread evenly. A row whose candidates share a start
+  // column then drains every leaf at about the same rate, so leaves that
+  // share a bank are not left until last. Counting every cycle instead would
+  // let the share fall in step with a parent that takes every other cycle.
   localparam int SHARE_TOTAL = LEFT_LEAVES + RIGHT_LEAVES;
   localparam int SHARE_W     = $clog2(SHARE_TOTAL + 1);
 
@@ -262,6 +264,8 @@ module rlm_merge_node
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       share <= '0;
+    end else if (out_count == '0) begin
+      share <= share;
     end else if (right_first) begin
       share <= SHARE_W'(int'(share) + RIGHT_LEAVES - SHARE_TOTAL);
     end else begin
