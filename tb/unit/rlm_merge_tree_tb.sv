@@ -10,9 +10,9 @@ module rlm_merge_tree_tb;
   localparam int                MAX_COLUMN = (1 << COLUMN_W) - 1;
   localparam logic [CAND_W-1:0] MARKER     = {1'b1, {(CAND_W-1){1'b0}}};
 
-  // A row of 400 candidates at four a cycle loses one cycle at its end, which
-  // gives 3,960 candidates per 1000 cycles
-  localparam int SPLIT_FLOOR = 3900;
+  // A row of about 400 candidates at four a cycle loses one cycle at its end,
+  // which gives about 3,960 candidates per 1000 cycles
+  localparam int RATE_FLOOR = 3900;
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -57,6 +57,9 @@ module rlm_merge_tree_tb;
   bit     random_root_free;
   int     errors;
   int     case_errors;
+  int     row_first;
+  int     candidates_queued;
+  int     dropped_candidate = -1;
   longint cycle;
   longint first_out_cycle;
   longint last_out_cycle;
@@ -84,26 +87,21 @@ module rlm_merge_tree_tb;
     row_part[leaf].push_back(candidate(first, last));
   endfunction
 
-  // Close a row: every leaf ends it with a marker, and the expected stream is
-  // a stable sort of the leaf parts by first column, in leaf order
+  // Close a row: every leaf ends it with a marker. The expected row is kept
+  // as the leaf parts in leaf order, unsorted, because the root may give
+  // equal starts in any order and the check matches each row as a set.
   function automatic void end_row();
-    logic [CAND_W-1:0] merged [$];
-    int                place;
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       for (int index = 0; index < row_part[leaf].size(); index++) begin
-        place = merged.size();
-        while (place > 0 && first_of(merged[place-1]) > first_of(row_part[leaf][index])) begin
-          place--;
-        end
-        merged.insert(place, row_part[leaf][index]);
         leaf_stream[leaf].push_back(row_part[leaf][index]);
+        if (candidates_queued != dropped_candidate) begin
+          expected.push_back(row_part[leaf][index]);
+        end
+        candidates_queued++;
         candidates_in++;
       end
       leaf_stream[leaf].push_back(MARKER);
       row_part[leaf].delete();
-    end
-    foreach (merged[index]) begin
-      expected.push_back(merged[index]);
     end
     expected.push_back(MARKER);
     rows_queued++;
@@ -121,6 +119,59 @@ module rlm_merge_tree_tb;
   // --------------------------------------------------------------------------
   // Drive and check
   // --------------------------------------------------------------------------
+
+  function automatic void report(string message);
+    if (case_errors < 10) begin
+      $display("ERROR: cycle %0d: %s", cycle, message);
+    end
+    case_errors++;
+  endfunction
+
+  // Match one root lane against the row at the head of the expected rows. A
+  // candidate takes out its own copy from that row and must not start before
+  // the previous one. The marker must find the row empty.
+  function automatic void check_lane(int lane, logic [CAND_W-1:0] value);
+    int place;
+    place = 0;
+    while (place < expected.size() && !expected[place][CAND_MARKER]
+           && (value[CAND_MARKER] || expected[place] !== value)) begin
+      place++;
+    end
+
+    // Row end
+    if (value[CAND_MARKER]) begin
+      if (value !== MARKER) begin
+        report($sformatf("lane %0d gives %s, a marker with columns", lane, show(value)));
+      end
+      if (place == expected.size()) begin
+        report($sformatf("lane %0d gives a marker with no row left", lane));
+        return;
+      end
+      if (place != 0) begin
+        report($sformatf("lane %0d ends row %0d with candidates missing (%0d, first %s)",
+                         lane, rows_out, place, show(expected[0])));
+      end
+      repeat (place + 1) begin
+        void'(expected.pop_front());
+      end
+      rows_out++;
+      row_first = 0;
+      return;
+    end
+
+    // Candidate
+    candidates_out++;
+    if (place == expected.size() || expected[place][CAND_MARKER]) begin
+      report($sformatf("lane %0d gives %s, which row %0d does not hold", lane, show(value), rows_out));
+    end else begin
+      expected.delete(place);
+    end
+    if (first_of(value) < row_first) begin
+      report($sformatf("lane %0d gives %s after a candidate from column %0d in row %0d",
+                       lane, show(value), row_first, rows_out));
+    end
+    row_first = first_of(value);
+  endfunction
 
   // Inputs change at the falling edge. The root lanes seen then are the ones
   // that the receiver appends at the next rising edge.
@@ -141,29 +192,11 @@ module rlm_merge_tree_tb;
     #1;
     if (rst_n) begin
       if (root_count > LANE_COUNT_W'(LANES) || FREE_W'(root_count) > root_free) begin
-        $display("ERROR: cycle %0d: root writes %0d lanes with %0d free", cycle, root_count, root_free);
-        case_errors++;
+        report($sformatf("root writes %0d lanes with %0d free", root_count, root_free));
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane < int'(root_count)) begin
-          if (expected.size() == 0) begin
-            $display("ERROR: cycle %0d: unexpected %s in lane %0d", cycle, show(root_data[lane]), lane);
-            case_errors++;
-          end else begin
-            if (root_data[lane] !== expected[0]) begin
-              if (case_errors < 10) begin
-                $display("ERROR: cycle %0d: lane %0d gives %s, expected %s", cycle, lane,
-                       show(root_data[lane]), show(expected[0]));
-              end
-              case_errors++;
-            end
-            if (expected[0][CAND_MARKER]) begin
-              rows_out++;
-            end else begin
-              candidates_out++;
-            end
-            void'(expected.pop_front());
-          end
+          check_lane(lane, root_data[lane]);
           if (first_out_cycle < 0) begin
             first_out_cycle = cycle;
           end
@@ -189,6 +222,7 @@ module rlm_merge_tree_tb;
     case_errors       = 0;
     candidates_out    = 0;
     rows_out          = 0;
+    row_first         = 0;
     first_out_cycle   = -1;
     last_out_cycle    = -1;
     queued_candidates = candidates_in;
@@ -279,6 +313,31 @@ module rlm_merge_tree_tb;
     end
   endtask
 
+  // A wide element near the start of a line clips the first runs of every leaf
+  // at column 0, so each leaf opens every row with a long run of candidates
+  // that start there
+  task automatic queue_zero_starts(int rows, int per_leaf);
+    int first;
+    int last;
+    int tail;
+    for (int row = 0; row < rows; row++) begin
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        last = 0;
+        for (int index = 0; index < per_leaf; index++) begin
+          last = last + 1 + $urandom_range(30);
+          add(leaf, 0, last);
+        end
+        first = last;
+        tail  = $urandom_range(3);
+        for (int index = 0; index < tail; index++) begin
+          first = first + 1 + $urandom_range(30);
+          add(leaf, first, first + $urandom_range(20));
+        end
+      end
+      end_row();
+    end
+  endtask
+
   // Candidates in column order, every share-th one to the right half of the
   // tree and the rest to the left half, round robin over each half's leaves
   task automatic queue_split(int rows, int per_row, int share);
@@ -332,6 +391,11 @@ module rlm_merge_tree_tb;
     candidates_in = 0;
     rows_queued   = 0;
 
+    // Leave one candidate out of the expected rows to see the checker fail
+    if ($value$plusargs("drop_candidate=%d", dropped_candidate)) begin
+      $display("Candidate %0d is left out of the expected rows", dropped_candidate);
+    end
+
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
 
@@ -342,11 +406,11 @@ module rlm_merge_tree_tb;
     queue_clipped(40);
     run_case("clipped", 20, 1'b1, 0);
     queue_split(8, 400, 5);
-    run_case("split_4_1", 0, 1'b0, SPLIT_FLOOR);
+    run_case("split_4_1", 0, 1'b0, RATE_FLOOR);
     queue_split(8, 400, 4);
-    run_case("split_3_1", 0, 1'b0, SPLIT_FLOOR);
+    run_case("split_3_1", 0, 1'b0, RATE_FLOOR);
     queue_split(8, 400, 2);
-    run_case("split_1_1", 0, 1'b0, SPLIT_FLOOR);
+    run_case("split_1_1", 0, 1'b0, RATE_FLOOR);
     queue_short_rows(400);
     run_case("short_rows", 0, 1'b0, 0);
     queue_short_rows(200);
@@ -357,6 +421,8 @@ module rlm_merge_tree_tb;
     run_case("random_wide", 10, 1'b1, 0);
     queue_random_rows(100, 12, 400);
     run_case("random_full", 0, 1'b0, 0);
+    queue_zero_starts(8, 100);
+    run_case("zero_starts", 0, 1'b0, RATE_FLOOR);
 
     if (errors != 0) begin
       $fatal(1, "rlm_merge_tree_tb: FAIL, %0d errors", errors);
