@@ -231,22 +231,6 @@ module rlm_merge_node
     end
   end
 
-  // right_lower[i][j]: right entry j starts before left entry i
-  // same_start[i][j]:  both start in the same column
-  logic [LANES-1:0][LANES-1:0] right_lower;
-  logic [LANES-1:0][LANES-1:0] same_start;
-
-  always_comb begin
-    for (int left = 0; left < LANES; left++) begin
-      for (int right = 0; right < LANES; right++) begin
-        right_lower[left][right] = window[RIGHT][right][FIRST_MSB:FIRST_LSB]
-                                 < window[LEFT][left][FIRST_MSB:FIRST_LSB];
-        same_start[left][right]  = window[RIGHT][right][FIRST_MSB:FIRST_LSB]
-                                == window[LEFT][left][FIRST_MSB:FIRST_LSB];
-      end
-    end
-  end
-
   // Equal starts go right first in RIGHT_LEAVES of every LEFT_LEAVES +
   // RIGHT_LEAVES cycles in which the node writes its parent, and left first
   // in the others, spread evenly. A row whose candidates share a start
@@ -273,23 +257,33 @@ module rlm_merge_node
     end
   end
 
+  // right_before[i][j]: right entry j goes before left entry i. The tie
+  // order enters as the lowest bit of the compare, so it costs no level.
+  logic [LANES-1:0][LANES-1:0] right_before;
+
+  always_comb begin
+    for (int left = 0; left < LANES; left++) begin
+      for (int right = 0; right < LANES; right++) begin
+        right_before[left][right] = {window[RIGHT][right][FIRST_MSB:FIRST_LSB], 1'b0}
+                                  < {window[LEFT][left][FIRST_MSB:FIRST_LSB], right_first};
+      end
+    end
+  end
+
   // Candidates of the other side that go first. A marker goes after every
   // candidate of its row.
-  logic [LANES-1:0][LANES-1:0] right_before;
   logic [LANES-1:0][LANES-1:0] right_ahead;
   logic [LANES-1:0][LANES-1:0] left_ahead;
 
   always_comb begin
     for (int left = 0; left < LANES; left++) begin
       for (int right = 0; right < LANES; right++) begin
-        right_before[left][right] = right_lower[left][right]
-                                 || (right_first && same_start[left][right]);
-        right_ahead[left][right]  = current[RIGHT][right]
-                                 && !marker[RIGHT][right]
-                                 && (marker[LEFT][left] || right_before[left][right]);
-        left_ahead[right][left]   = current[LEFT][left]
-                                 && !marker[LEFT][left]
-                                 && !right_before[left][right];
+        right_ahead[left][right] = current[RIGHT][right]
+                                && !marker[RIGHT][right]
+                                && (marker[LEFT][left] || right_before[left][right]);
+        left_ahead[right][left]  = current[LEFT][left]
+                                && !marker[LEFT][left]
+                                && !right_before[left][right];
       end
     end
   end
@@ -300,14 +294,12 @@ module rlm_merge_node
 
   // Entry k with c entries of the other side ahead of it has rank k + c. It
   // is safe to pass only when the other window shows an entry of the same row
-  // that does not start before it, or that side's marker, because every later
-  // entry of that side starts no earlier. That evidence is either the first
-  // entry of the other side behind it or, when the other window shows no more
-  // of the row, the last entry ahead of it with the same start. Without the
-  // second case a row whose candidates all start in one column (runs clipped
-  // at column 0) would pass one leaf at a time. A right marker never passes
-  // itself: it leaves with the left one, which ranks after every candidate
-  // of the row.
+  // that does not go before it, or that side's marker, because every later
+  // entry of that side starts no earlier. An entry at column 0 needs no such
+  // entry, so a row whose candidates all start there (runs clipped at column
+  // 0) does not wait for the slower child. A right marker never passes
+  // itself: it leaves with the left one, which ranks after every candidate of
+  // the row.
   logic [LANES-1:0][LANES-1:0] left_pick;
   logic [LANES-1:0][LANES-1:0] right_pick;
 
@@ -320,16 +312,12 @@ module rlm_merge_node
             current[LEFT][position]
             && (ahead == 0 || right_ahead[position][(ahead+LANES-1)%LANES])
             && ((!right_ahead[position][ahead] && current[RIGHT][ahead])
-                || (ahead != 0 && !current[RIGHT][ahead] && !marker[LEFT][position]
-                    && same_start[position][(ahead+LANES-1)%LANES])
                 || (ahead == 0 && !current[RIGHT][0] && zero_start[LEFT][position]));
         right_pick[position][position+ahead] =
             current[RIGHT][position]
             && !marker[RIGHT][position]
             && (ahead == 0 || left_ahead[position][(ahead+LANES-1)%LANES])
             && ((!left_ahead[position][ahead] && current[LEFT][ahead])
-                || (ahead != 0 && !current[LEFT][ahead]
-                    && same_start[(ahead+LANES-1)%LANES][position])
                 || (ahead == 0 && !current[LEFT][0] && zero_start[RIGHT][position]));
       end
     end
