@@ -38,11 +38,11 @@ The serious findings are listed below.
        holds a later one, nothing leaves and the tree stops. Runs clipped at
        column 0 stop it the same way.
      - Serious
-     - A candidate of either child leaves when the other window shows one of
-       the same row that does not start before it, or the other marker, or
-       when it starts at column 0. Equal starts in one cycle go left first
-       and right first in turn. Each node asserts that it moves whenever both
-       windows hold an entry and its parent has room.
+     - Candidates rank by start column, with ties broken by the node's tie
+       order of the cycle. A candidate of either child leaves when the other
+       window shows one of the same row that ranks after it, or the other
+       marker, or when it starts at column 0. Each node asserts that it moves
+       whenever both windows hold an entry and its parent has room.
      - equal_starts, with the node assertion active in every run
    * - R2
      - A child that writes only when its parent has four free entries loses
@@ -306,11 +306,11 @@ between the units and the reset rules, and are listed in the same form.
        cycle against the four that the stated rate gives. Erosion meets the
        same through the right extension.
      - Serious
-     - A candidate also leaves when the other window shows no more of the
-       row and its last entry ahead has the same start, or when it starts at
-       column 0. Equal starts go right first in a share of the cycles equal
-       to the right child's share of the node's leaves, so every leaf drains
-       at about the same rate.
+     - A candidate that starts at column 0 leaves without a candidate in the
+       other window. Ties go to the right child in a share of the cycles
+       that write the parent equal to its share of the node's leaves, and to
+       the left child in the others, so every leaf drains at about the same
+       rate.
      - rate3, whose clipped frames in dilation, erosion and with a sixth of
        the runs cut are held to 115 % of the stated cycles, at 11 leaves and
        at 16 (``make bench-leaves16``); the merge tree unit testbench

@@ -265,20 +265,29 @@ out_free      in     4                   Free entries of the parent's queue
 
 A node holds a queue of ``QUEUE_DEPTH`` = 8 entries for each child. In each
 cycle it looks at the first four entries of both queues (the windows) and
-passes up to min(4, ``out_free``) candidates. A candidate of either child may
-go when the other child's window shows a candidate of the same row that does
-not start before it, or the other child's marker, because every later
-candidate of that child starts no earlier. A candidate with FIRST 0 may go
-even when the other window is empty, since no candidate starts earlier.
-Entries behind a marker belong to the next row and are not compared. The
-candidates picked from both windows go out in order of FIRST in lanes 0 to 3.
-On equal FIRST the left child's candidate goes first in one cycle and the
-right child's in the next (a toggle register in each node), so that a row
-whose candidates share one start column, such as runs cut at column 0 by a
-wide extension, drains both children at once rather than one leaf after the
-other. The node passes one marker once the markers of both children for that
-row are at the heads of their queues, and it may pass the candidates in
-front of them in the same cycle.
+passes up to min(4, ``out_free``) candidates. The candidates of both windows
+are ranked by FIRST, and a tie between the children is broken by the node's
+tie order for that cycle. A candidate may go when the other child's window
+shows a candidate of the same row that ranks after it, or the other child's
+marker, because every later candidate of that child starts no earlier. A
+candidate with FIRST 0 may go even when the other window is empty, since no
+candidate starts earlier. Entries behind a marker belong to the next row and
+are not compared. The candidates picked from both windows go out in rank
+order in lanes 0 to 3. The node passes one marker once the markers of both
+children for that row are at the heads of their queues, and it may pass the
+candidates in front of them in the same cycle.
+
+The tie order gives the right child the first place in ``RIGHT_LEAVES`` of
+every ``LEFT_LEAVES`` + ``RIGHT_LEAVES`` cycles in which the node writes its
+parent, spread evenly by an accumulator, and the left child in the others.
+The two counts are the node's parameters, set by the tree to the number of
+leaves under each child (8 and 3 at the root of the
+11-leaf tree, equal counts and so alternate cycles at every node of the
+16-leaf tree). A row whose candidates share one start column, such as runs
+cut at column 0 by a wide extension, then drains every leaf at about the same
+rate, rather than one child after the other. The tie order enters each start
+compare as its lowest bit ({right FIRST, 0} against {left FIRST, right
+first}), so it adds no gate to the compare.
 
 The node decides what to pop in the cycle in which it compares, with no
 pipeline stage in between. The path runs from the queue registers through the
@@ -287,8 +296,8 @@ of the parent's queue. It is built from rank computation with one-hot AND-OR
 selects rather than priority mux chains, because it must fit the 7.7 ns
 budget of section 13. Each node asserts that it passes at least one candidate
 or marker whenever both windows hold an entry and ``out_free`` is above 0.
-Because an equal FIRST in the other window lets a candidate go, the head
-that ranks first in the cycle can always go.
+The head that ranks first in the cycle can always go, because the other
+head ranks after it.
 
 3.5 Leaf
 --------
