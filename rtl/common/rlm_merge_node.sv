@@ -241,24 +241,29 @@ module rlm_merge_node
   localparam int SHARE_W     = $clog2(SHARE_TOTAL + 1);
 
   logic [SHARE_W-1:0] share;
+  logic [SHARE_W-1:0] share_after;
   logic               right_first;
+  logic               right_first_after;
 
-  assign right_first = int'(share) + RIGHT_LEAVES >= SHARE_TOTAL;
+  // Values after a cycle that writes the parent, formed from registers alone,
+  // so the late write count only selects them
+  assign share_after       = right_first ? SHARE_W'(int'(share) + RIGHT_LEAVES - SHARE_TOTAL)
+                                         : SHARE_W'(int'(share) + RIGHT_LEAVES);
+  assign right_first_after = int'(share_after) + RIGHT_LEAVES >= SHARE_TOTAL;
 
+  // The tie order has a register of its own, because it enters every start
+  // compare at the lowest bit, the far end of the compare's carry chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      share <= '0;
-    end else if (out_count == '0) begin
-      share <= share;
-    end else if (right_first) begin
-      share <= SHARE_W'(int'(share) + RIGHT_LEAVES - SHARE_TOTAL);
-    end else begin
-      share <= SHARE_W'(int'(share) + RIGHT_LEAVES);
+      share       <= '0;
+      right_first <= 1'b0;
+    end else if (out_count != '0) begin
+      share       <= share_after;
+      right_first <= right_first_after;
     end
   end
 
-  // right_before[i][j]: right entry j goes before left entry i. The tie
-  // order enters as the lowest bit of the compare, so it costs no level.
+  // right_before[i][j]: right entry j goes before left entry i
   logic [LANES-1:0][LANES-1:0] right_before;
 
   always_comb begin
