@@ -108,9 +108,12 @@ export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
 export PLACE_DENSITY          = 0.64
 
 # Span in um of the lowest nets of the scan enable and core reset trees,
-# doubled at each level
-export SIGNAL_TREE_SPAN   = 100
-export SIGNAL_TREE_FANOUT = 24
+# doubled at each level, and the buffers that the core reset tree leaves on
+# its root net
+export SIGNAL_TREE_SPAN     = 100
+export SIGNAL_TREE_FANOUT   = 24
+export CORE_RESET_TOP_LOADS = 1
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

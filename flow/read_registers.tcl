@@ -130,6 +130,17 @@ puts "Moved $row_moved row-bank and $fifo_moved FIFO read register cells beside 
 # FIFO address registers
 # ------------------------------------------------------------------------------
 
+# True when a cell of the given width at x, y starts on a row
+proc on_row {block x y width} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The FIFO keeps each bank's write and read address in registers that drive
 # the macro pins directly. The placer put them in the middle channel and the
 # strips, so the address wires of the east column ran the length of the 20 um
@@ -163,23 +174,30 @@ proc move_address_registers {block status} {
       set flop [$driver getInst]
       lappend cells $flop
 
-      # Outside the edge nearest to the pin
+      # Outside the nearest edge that has rows beyond it. The 20 um strips
+      # between the east FIFO column and the core edge have none, and a
+      # register put there stayed off the rows and off the supply (run p8e).
       set pin_box [$iterm getBBox]
-      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      set west  [expr {$x - [$box xMin]}]
-      set east  [expr {[$box xMax] - $x}]
-      set south [expr {$y - [$box yMin]}]
-      set north [expr {[$box yMax] - $y}]
-      set nearest [tcl::mathfunc::min $west $east $south $north]
-      if {$nearest == $south} {
-        set y [expr {[$box yMin] - $standoff - [[$flop getMaster] getHeight]}]
-      } elseif {$nearest == $north} {
-        set y [expr {[$box yMax] + $standoff}]
-      } elseif {$nearest == $west} {
-        set x [expr {[$box xMin] - $standoff - [[$flop getMaster] getWidth]}]
-      } else {
-        set x [expr {[$box xMax] + $standoff}]
+      set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set width   [[$flop getMaster] getWidth]
+      set height  [[$flop getMaster] getHeight]
+      set sides [list \
+        [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $standoff - $width}] $pin_y] \
+        [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $standoff}] $pin_y] \
+        [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $standoff - $height}]] \
+        [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $standoff}]]]
+      set x ""
+      foreach side [lsort -integer -index 0 $sides] {
+        lassign $side distance side_x side_y
+        if {[on_row $block $side_x $side_y $width]} {
+          set x $side_x
+          set y $side_y
+          break
+        }
+      }
+      if {$x eq ""} {
+        utl::error FLW 923 "No row beside [$macro getName] for the register of [[$iterm getMTerm] getName]."
       }
       foreach cell $cells {
         $cell setLocation $x $y

@@ -73,7 +73,9 @@ proc split_groups {pins size span} {
 # closes on the root. Placement would turn the tree into long chains when it
 # rebuilds buffers for timing, so the buffers are kept as built, but their
 # nets stay open to electrical repair.
-proc signal_tree {block root prefix} {
+# With top_loads set, the levels go on until the root net carries at most
+# that many buffers
+proc signal_tree {block root prefix {top_loads 0}} {
 
   set ::tree_buffers {}
   set loads    {}
@@ -111,19 +113,22 @@ proc signal_tree {block root prefix} {
     foreach pin $inverted {
       $pin connect $inverted_net
     }
-    signal_tree_levels $block $inverted_net "${prefix}_inverted"
+    signal_tree_levels $block $inverted_net "${prefix}_inverted" $top_loads
   }
   foreach pin $loads {
     $pin connect $root
   }
-  signal_tree_levels $block $root $prefix
+  signal_tree_levels $block $root $prefix $top_loads
   puts "$prefix: $sinks sinks, [llength $inverted] of them inverted, $removed buffers and\
     inverters taken out"
 }
 
-proc signal_tree_levels {block root prefix} {
+proc signal_tree_levels {block root prefix {top_loads 0}} {
   set dbu    [$block getDbUnitsPerMicron]
   set fanout $::env(SIGNAL_TREE_FANOUT)
+  if {$top_loads == 0} {
+    set top_loads $fanout
+  }
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   set loads  {}
   foreach pin [$root getITerms] {
@@ -137,7 +142,7 @@ proc signal_tree_levels {block root prefix} {
   set inserted 0
   set names {}
   set span [expr {$::env(SIGNAL_TREE_SPAN) * $dbu}]
-  while {[llength $loads] > $fanout} {
+  while {[llength $loads] > $top_loads} {
     set inputs {}
     set index 0
     foreach group [split_groups $loads $fanout $span] {
@@ -213,4 +218,10 @@ foreach inst [$block getInsts] {
 if {$reset_root eq "" || $reset_count < 1000} {
   utl::error FLW 940 "No core reset net with more than 1,000 sinks found in u_core_reset."
 }
-signal_tree $block $reset_root core_reset_tree
+
+# The tree goes up to one buffer, so that the root net from the west edge is
+# a single long connection that repair buffers along one path. Ending on
+# eight buffers across the die left repair a net of 2.1 by 0.6 mm, which it
+# turned into a chain of 15 buffers with a 1.1 pF detour round the FIFO
+# banks, 8.5 ns from the synchronizer to the tree (run p8d).
+signal_tree $block $reset_root core_reset_tree $::env(CORE_RESET_TOP_LOADS)
