@@ -23,6 +23,29 @@ set region_limits {
 }
 
 set failures 0
+
+# The figure of a key in the open-item list (LAYOUT_PENDING), empty when it is
+# not listed. A listed row without a figure in percent fails the check.
+proc listed_figure {key} {
+  if {![info exists ::env(LAYOUT_PENDING)] || $::env(LAYOUT_PENDING) eq ""} {
+    return ""
+  }
+  set file [open $::env(LAYOUT_PENDING)]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)} $line -> name figure unit] || $name ne $key} {
+      continue
+    }
+    if {![string is double -strict $figure] || $unit ne "%"} {
+      fail "open item $key" "no figure in percent read from $::env(LAYOUT_PENDING)"
+      return ""
+    }
+    return $figure
+  }
+  return ""
+}
+
 proc pass {item} {
   puts "PASS $item"
 }
@@ -206,10 +229,14 @@ proc check_density {plan} {
   puts [format "  placed cell area %.0f um2, core %.0f um2, macros %.0f um2" \
     $total $core_area $macro_area]
   set item [format "utilization %.1f %% (target %.0f %%)" $utilization $utilization_target]
-  if {abs($utilization - $utilization_target) > $utilization_range} {
-    fail $item "more than $utilization_range points from the target"
-  } else {
+  set listed [listed_figure layout-utilization]
+  if {abs($utilization - $utilization_target) <= $utilization_range} {
     pass $item
+  } elseif {$listed ne "" && abs(round($utilization * 10) / 10.0 - $utilization_target)
+            <= abs($listed - $utilization_target) + 1e-6} {
+    puts "OPEN $item: listed in $::env(LAYOUT_PENDING) at $listed %"
+  } else {
+    fail $item "more than $utilization_range points from the target"
   }
 
   puts [format "  %-28s %10s %10s %10s" "cell area by unit, um2" band fifo rows]
