@@ -1168,26 +1168,24 @@ pending have not been measured yet.
 =========================================  ============  =====================
 Figure                                     Value         Source
 =========================================  ============  =====================
-Cells after synthesis                      78,976        Synthesis, section 2
+Cells after synthesis                      80,905        Sign-off of run p8i
 ``LEAVES``                                 11            Trial placements,
                                                          section 2
-Placed cells                               116,678       Placement, run
-                                                         arr3f
-Routed cells, taps, fill, decap and        117,779       Run p6o
-antenna diodes excluded
+Placed cells                               115,419       Placement, run p8i
+Routed cells, taps and fill excluded       122,894       Run p8i
 First-run latency L                        10            RTL simulation at 11
                                                          and 16 leaves,
                                                          section 4
-Placed standard-cell area A                0.976 mm2     Run arr3
+Placed standard-cell area A                0.956 mm2     Run p8i
 Outline (die)                              2,934.80 x    Section 9.1
                                            1,972.00 um
-Utilization                                55.3 %        Run p6o
-Region densities                           74 / 18 / 13  Run p6o,
+Utilization                                54.8 %        Run p8i
+Region densities                           74 / 17 / 12  Run p8i,
                                            %             section 9.5
-Global-route overflow                      8,927 tracks  Runs p6o to p7g
-Worst node loop path at ss                 -1.2 ns at    Run p4h, global
-                                           level 1       route
-Logic power on the sustained workload      100 mW        Sign-off of run p4i
+Global-route overflow                      5,249 tracks  Run p8i
+Worst node loop path at ss                 -0.62 ns at   Run p8i, flow's
+                                           level 2       extraction
+Logic power on the sustained workload      102 mW        Sign-off of run p8i
                                            (estimate)
-Static IR drop                             0.06 %        Sign-off of run p7g
+Static IR drop                             0.06 %        Sign-off of run p8i
 =========================================  ============  =====================

@@ -72,12 +72,11 @@ VIEW_TOLERANCE_PS := 30
 # where it takes several of its inputs to switch together, which flat timing
 # does not. The path from ahb_write passes such a gate (u_ahb_bridge/_341_,
 # a222oi_1, 0.15 ns faster at ss), so the view is pessimistic there by up to
-# 182 ps at ss, 103 ps at tt and 44 ps at ff. The min path from rout_ready
-# passes such gates of the output buffer (nor2b_1, a22o_1) since the flow
-# gave that port a buffer of its own after the last repair, and the view is
-# pessimistic there by 32 ps at ss (run p6o's layout). A pessimistic figure
-# of these ports beyond the tolerance is reported, and an optimistic one
-# still fails.
+# 172 ps at ss, 99 ps at tt and 43 ps at ff (run p8i). The min path from
+# rout_ready passes such gates of the output buffer (nor2b_1, a22o_1), and
+# the view was pessimistic there by 32 ps at ss in run p6o's layout and is
+# within the tolerance in run p8i's. A pessimistic figure of these ports
+# beyond the tolerance is reported, and an optimistic one still fails.
 VIEW_PESSIMISTIC_PORTS := ahb_write rout_ready
 
 .PHONY: check-view-timing check-view-timing-bad

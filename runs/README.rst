@@ -33,9 +33,14 @@ electrical repair (runs p6f to p6o) are recorded in ``p6.rst``. The far
 cells, the clock tree at the port registers, the tie cells' padding after
 routing (runs p7a to p7g) and the whole sign-off runs of runs p7d and p7g
 are recorded in ``p7.rst``, with excerpts of the whole runs in
-``p7d_signoff.txt`` and ``p7g_signoff.txt``. Runs from p6c on were judged by
-sign-off, whose figures stand in the records; the table gives the flow's
-own.
+``p7d_signoff.txt`` and ``p7g_signoff.txt``. The merge node that passes
+rows cut at column 0 at the stated rate, the core reset tree and the FIFO
+address registers beside edges with rows (runs p8a to p8i) are recorded in
+``p8.rst``, with the excerpt of the sign-off of run p8i in
+``p8i_signoff.txt``. Runs from p6c on were judged by sign-off, whose
+figures stand in the records; the table gives the flow's own. For runs p8b,
+p8c and p8e to p8h, which stopped before the final report, setup is read at
+the end of the repair on the global routes.
 
 1. Runs
 =======
@@ -194,6 +199,21 @@ p7f       2026-12-25  none     11      global route,   n/a     n/a        n/a   
                                        stopped
 p7g       2026-12-25  e7406fb  11      GDS, whole      -0.52   -24.04     n/a    8,927 *   0      117,779  55.3
                                        sign-off
+p8a       2026-12-26  52ee02f  11      GDS             -1.76   -822.12    n/a    9,917 *   0      n/a      n/a
+p8b       2026-12-26  29f4280  11      global route    -0.29   -7.6       n/a    8,927 *   n/a    n/a      55.3
+p8c       2026-12-26  1b4f20f  11      detailed        -1.96   -235.7     n/a    12,683 *  n/a    n/a      n/a
+                                       route, stopped
+p8d       2026-12-26  9b45440  11      GDS, sign-off   -2.41   -78.06     0.11   5,287 *   0      115,860  55.0
+                                       with --only
+p8e       2026-12-26  none     11      GDS, final      -0.94   -21.3      n/a    8,467 *   0      n/a      n/a
+                                       report failed
+p8f       2026-12-26  none     11      global route    -1.27   -183.3     n/a    4,091 *   n/a    n/a      n/a
+p8g       2026-12-26  none     11      detailed        -1.27   -183.3     n/a    4,091 *   1,236  n/a      n/a
+                                       route, stopped
+p8h       2026-12-26  none     11      global route,   -0.94   -21.3      n/a    8,467 *   n/a    n/a      n/a
+                                       stopped
+p8i       2026-12-26  1b59fd2  11      GDS, sign-off   -1.18   -152.85    0.07   5,249 *   0      115,419  54.8
+                                       with --only
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 
 2. Repeating a run
