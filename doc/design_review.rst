@@ -489,3 +489,82 @@ The minor findings are listed below.
    * - P14
      - The leaf count is said to be the one nearest 85,000 placed cells.
      - The README states how the count followed from the outline.
+
+5. Merge node rule for rows cut at column 0
+===========================================
+
+The merge node rule that passes candidates at column 0 and shares equal
+starts between the children (finding F6) changes the architecture of the
+tree, so the plan was reviewed again, given only the requirements, the plan
+and the interface specification. The findings and what became of them are
+listed below. Finding N1 is open: its fix changes the RTL, and the layout of
+run p8i was signed off on the rule as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Five segments on five banks at 11 leaves, every candidate at column 0.
+       The level-3 node has leaves 0 to 3 on its left and leaf 4 alone on its
+       right, and takes equal starts left and right first in turn. In a
+       cycle that ranks two right candidates first, the left candidates
+       behind them see no right candidate ranked after them, and the column-0
+       rule applies only to an empty window, so the node passes 2 and
+       averages 3 per cycle against the 4 that the stated rate gives.
+     - Serious
+     - Proposed: a candidate at column 0 also passes when every entry that
+       the other window shows ranks ahead of it. Not made; the share of
+       equal starts follows the leaves built under each child, not those in
+       use.
+     - Open. No run holds the case
+   * - N2
+     - A marker taken as a candidate at column 0 could pass alone and move
+       the next candidates into the following row.
+     - Serious
+     - The column-0 rule applies to candidates only, as the node does; the
+       plan now says so.
+     - rate3, whose single-leaf frames give every other leaf markers only;
+       random; frames
+   * - N3
+     - The node loop path misses its 7.7 ns budget in run p8i (-0.62 ns at
+       level 2 on the flow's extraction), and the plan gave no figure for
+       the logic that the rule adds.
+     - Serious
+     - The figure stands in the plan's measured figures and the miss in the
+       open setup item. A flag carried from the leaf that clips the run
+       would take the column-0 test off the path; not made.
+     - Open, with the setup item
+   * - N4
+     - The latency case allowed two segments in use on one bank, whose
+       arbitration can delay the first candidate by a cycle (L = 11).
+     - Minor
+     - The interface specification's latency case now has no two segments
+       in use on one bank.
+     - latency
+   * - N5
+     - The interface specification stated L at 11 leaves only, while the
+       requirement is at 16.
+     - Minor
+     - L is now stated for every leaf count up to 16.
+     - latency at 16 leaves (``make bench-leaves16``)
+   * - N6
+     - The plan said the tie bit adds no gate to the compare and did not
+       give the compare's direction, which decides whether the tie order
+       has any effect.
+     - Minor
+     - The plan gives the direction and says that the 15-bit compare has
+       the depth of the 14-bit one.
+     - rate3's clipped frames at 11 and 16 leaves
+   * - N7
+     - The rule changes the cycle timing of rows with equal starts, so the
+       IHP reference must change with it for the cycle-identical port check.
+     - Minor
+     - Both kits share the changed RTL, and the IHP reference is
+       synthesized again from it.
+     - eq-ihp, port-sim

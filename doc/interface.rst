@@ -384,10 +384,11 @@ come from fewer banks passes at one candidate per cycle from each of them.
 The first-run latency L is counted inside the block, from the clock edge at
 which a row bank captures the first read address of an output row to the edge
 at which the output buffer writes the row's first run into its memory. L is
-at most 10 cycles at 11 leaves in the latency case. That case is a dilation
-row whose first two candidates in column order belong to different output
-runs and come from leaves on different banks, with the engine otherwise idle
-and ``rout_ready`` high.
+at most 10 cycles in the latency case, at 11 leaves and at every leaf count
+up to 16. That case is a dilation row whose first two candidates in column
+order belong to different output runs and come from leaves on different
+banks, where no two segments in use read the same bank, with the engine
+otherwise idle and ``rout_ready`` high.
 
 Only the ports can be observed, so the stages between the ports and the two
 ends of L are design constants. They are listed below for the latency case,

@@ -271,7 +271,9 @@ tie order for that cycle. A candidate may go when the other child's window
 shows a candidate of the same row that ranks after it, or the other child's
 marker, because every later candidate of that child starts no earlier. A
 candidate with FIRST 0 may go even when the other window is empty, since no
-candidate starts earlier. Entries behind a marker belong to the next row and
+candidate starts earlier; this holds for candidates only, and a marker
+leaves only by the marker rule below. Entries behind a marker belong to the
+next row and
 are not compared. The candidates picked from both windows go out in rank
 order in lanes 0 to 3. The node passes one marker once the markers of both
 children for that row are at the heads of their queues, and it may pass the
@@ -286,8 +288,10 @@ leaves under each child (8 and 3 at the root of the
 16-leaf tree). A row whose candidates share one start column, such as runs
 cut at column 0 by a wide extension, then drains every leaf at about the same
 rate, rather than one child after the other. The tie order enters each start
-compare as its lowest bit ({right FIRST, 0} against {left FIRST, right
-first}), so it adds no gate to the compare.
+compare as its lowest bit: the right candidate ranks first when {right
+FIRST, 0} is less than {left FIRST, right first}, so a tie goes right in the
+cycles whose tie bit is 1, and the 15-bit compare has the logic depth of the
+14-bit one.
 
 The node decides what to pop in the cycle in which it compares, with no
 pipeline stage in between. The path runs from the queue registers through the
