@@ -25,7 +25,7 @@ before routing are recorded in ``c2.rst``, and the whole sign-off run of run
 s3e in ``s3e_signoff.txt``. The floorplan drawn again at the frozen outline,
 its trials p4a to p4h and run p4i, which routed it to GDS with the repairs
 built into the flow, are recorded in ``p4.rst``, and the whole sign-off run
-of run p4i, whose figures ``signoff.csv`` records, in ``p4i_signoff.txt``.
+of run p4i in ``p4i_signoff.txt``.
 The estimates against the kit's extraction (the fit of runs p6a, p6b and
 p6d), synthesis against the fitted wire (run p6c), the repair on the routed
 layout (runs e6a and p6e), the port and reset fixes and the second
@@ -36,8 +36,8 @@ are recorded in ``p7.rst``, with excerpts of the whole runs in
 ``p7d_signoff.txt`` and ``p7g_signoff.txt``. The merge node that passes
 rows cut at column 0 at the stated rate, the core reset tree and the FIFO
 address registers beside edges with rows (runs p8a to p8i) are recorded in
-``p8.rst``, with the excerpt of the sign-off of run p8i in
-``p8i_signoff.txt``. Runs from p6c on were judged by sign-off, whose
+``p8.rst``, with the excerpt of the whole sign-off run of run p8i, whose
+figures ``signoff.csv`` records, in ``p8i_signoff.txt``. Runs from p6c on were judged by sign-off, whose
 figures stand in the records; the table gives the flow's own. For runs p8b,
 p8c and p8e to p8h, which stopped before the final report, setup is read at
 the end of the repair on the global routes.
@@ -212,8 +212,8 @@ p8g       2026-12-26  none     11      detailed        -1.27   -183.3     n/a   
                                        route, stopped
 p8h       2026-12-26  none     11      global route,   -0.94   -21.3      n/a    8,467 *   n/a    n/a      n/a
                                        stopped
-p8i       2026-12-26  1b59fd2  11      GDS, sign-off   -1.18   -152.85    0.07   5,249 *   0      115,419  54.8
-                                       with --only
+p8i       2026-12-26  1b59fd2  11      GDS, whole      -1.18   -152.85    0.07   5,249 *   0      115,419  54.8
+                                       sign-off
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 
 2. Repeating a run

@@ -160,7 +160,34 @@ p6o to p7g and 55.0 % in run p8d, since the merge node of commit
 ``9b45440`` places about 6,000 um2 less. The layout check now passes the
 utilization only while ``signoff/pending`` lists it.
 
-6. Figures
+6. Sign-off
+===========
+
+The whole command ran on the layout of run p8i at -j 4 with nothing else
+running, in 46 minutes, and gave SIGNOFF OPEN: 27 checks passed, and slack
+and electrical are open on the misses that ``signoff/pending`` lists
+(excerpt in ``p8i_signoff.txt``, figures in ``signoff.csv``). One 20.3 GB
+reader was stopped by the kernel 11 minutes in, and the RTL check still
+passed 6 of 6. Port skew (0.308 ns) and clock slew (145.6 ps at tt), open
+since run p4i, pass; their rows and the row that held the whole run open
+for memory are gone from the list.
+
+=========================  ====================  ====================
+Item                       Run p7g (--only)      Run p8i (whole)
+=========================  ====================  ====================
+Setup, func, ss            -0.298 ns, 68         -1.040 ns, 364
+Output setup               met                   -0.296 ns at
+                                                 ``rin_ready``
+Hold                       +0.091 ns             +0.059 ns
+Port skew, ss              0.699 ns              0.308 ns
+Clock slew, tt             182.5 ps              145.6 ps
+Slew, ss / tt / ff         400 / 97 / 36         492 / 181 / 36
+Capacitance                met                   2 pins
+DRC, LVS, antennas         pass                  pass
+IR drop                    0.06 %                0.06 %
+=========================  ====================  ====================
+
+7. Figures
 ==========
 
 The figures of the runs are listed below. Setup and TNS are read at the
