@@ -135,21 +135,21 @@ short:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the lock and design checks and the testbench with coverage
+The test command is `make ci`, which `.ci/run` calls after installing what
+it needs. It runs the lock and design checks and the testbench with coverage
 and mutants through the sign-off command, the latency, workload and
-clipped-candidate runs at 16 leaves with their failing case, synthesis of both kits and their
-equivalence with the RTL, the port check by simulation and its failing copy,
-placement at full size, the layout check and its failing case, the setup
-and hold slack gate against the figures in `signoff/pending` and its two
-failing cases, the early sign-off run on the placed layout,
-the clock tree, the global-route gate, detailed routing with the router
-violation gate and the wiring check and its failing copy, the finishing
-stage with its slack gate, equivalence of the last layout netlist, the scan
-shift and four-state reset simulations of that netlist with their failing
-copies, the hand-off views with their checks and damaged copies, the clock
-tree report with its failing limit, and closes with a count of passed and
-failed steps.
+clipped-candidate runs at 16 leaves with their failing case, synthesis of
+both kits and their equivalence with the RTL, the port check by simulation
+and its failing copy, placement at full size, the layout check and its
+failing cases, the setup and hold slack gate against the figures in
+`signoff/pending` and its two failing cases, the early sign-off run on the
+placed layout, the clock tree, the global-route gate, detailed routing with
+the router violation gate and the wiring check and its failing copy, the
+finishing stage with its slack gate, equivalence of the last layout netlist,
+the scan shift and four-state reset simulations of that netlist with their
+failing copies, the hand-off views with their checks and damaged copies, the
+clock tree report with its failing limit, and closes with a count of passed
+and failed steps.
 
 `make signoff` rebuilds from the checkout to GDS and runs the whole sign-off
 command and the project's own checks (layout check, scan shift, four-state
