@@ -57,16 +57,18 @@ window entry through the compares and picks to a queue's fill level::
     u_node/g_queue[1].filled[5]/D                               at 14.72
     slack -1.579
 
-Synthesized without wires, the merge node paths of commit ``29f4280`` and
-of commit ``52ee02f`` kept 2.05 and 2.11 ns of slack, so the logic itself
-was not longer. The equality compares of the equal-start evidence doubled
-the load on the window registers, and the tie order entered each compare
-after it. Commit ``1b4f20f`` took the equality compares out and made the
-tie order the lowest bit of the compare; run p8c began the repair on the
-global routes at -1.95 ns with 711 endpoints and had it taken back. The
-tie order, formed from an accumulator through an adder, entered at the far
-end of each compare's carry chain, so commit ``9b45440`` holds it in a
-register of its own.
+In the node of commit ``52ee02f`` each window register's start column
+drives 16 equality compares of the equal-start evidence beside its 16
+start compares, and the tie order enters after each start compare through
+one more gate. Commit ``1b4f20f`` took the equality compares out and made
+the tie order the lowest bit of the start compare. Timed with the netlists'
+cells alone, without wires, the merge node paths of commits ``29f4280`` and
+``1b4f20f`` kept 2.05 and 2.11 ns of slack, so the logic of the new node is
+no deeper. Run p8c, the layout of commit ``1b4f20f``, still began the
+repair on the global routes at -1.95 ns with 711 endpoints and had it taken
+back. The tie order was formed from an accumulator through an adder and
+entered each compare at the far end of its carry chain, so commit
+``9b45440`` holds it in a register of its own.
 
 Run p8b repeated the committed layout of commit ``29f4280`` through global
 routing as the reference. It began the repair on the global routes at
@@ -97,36 +99,36 @@ tried that: the repair on the global routes began at -2.31 ns and ended at
 port gates were sinks of the tree, now passed all six levels. In run p8f
 the gates that drive a port stay on the root net.
 
-Runs p8e and p8f ran on 7 threads. Run p8g repeated run p8f on 8 threads
-and began the repair on the global routes at the same -3.028 ns and
--558.3 ns, so the thread count does not change the layout. Their
-placements differ by a few microns only, yet run p8f ended the repair at
--1.27 ns, with 261 endpoints in the two level-1 nodes of leaves 0 to 3, one
-of them spread over a strip 660 by 110 um along the north band edge (as in
-run p8e, and as the node of leaves 4 and 5 lay in run p8b). Detailed routing of run p8g did not close: 1,236
-violations were left in the third call, 1,055 of them in a window of 135 by
-200 um at (640, 805) um that held 2,770 cells of leaves 0, 2 and 3 and of
-the crossbar, and the run was stopped. The port gates therefore went back
-into the tree.
+Runs p8e and p8f ran on 7 threads. Run p8g repeated run p8f on 8 threads and
+began the repair on the global routes at the same -3.028 ns and -558.3 ns,
+so the thread count does not change the layout. Their placements differ by a
+few microns only, yet run p8f ended the repair at -1.27 ns, with 261
+endpoints in the two level-1 nodes of leaves 0 to 3, one of them spread over
+a strip 660 by 110 um along the north band edge (as in run p8e, and as the
+node of leaves 4 and 5 lay in run p8b). Detailed routing of run p8g did not
+close: 1,236 violations were left in the third call, 1,055 of them in a
+window of 135 by 200 um at (640, 805) um that held 2,770 cells of leaves 0,
+2 and 3 and of the crossbar, and the run was stopped. The port gates
+therefore went back into the tree.
 
 Run p8e was then routed to the end. Detailed routing closed with no
 violation, but the flow's final report stopped on an unconnected supply: a
 ``read_addr`` register of the output buffer stood in the 20 um strip
-between FIFO bank 3 and the east core edge, where no met4 strap runs (the
-straps are 54.4 um apart) and the bank cuts the met1 rails off::
+between FIFO bank 3 and the east core edge, where there are no rows, so no
+met1 rails, and no met4 strap runs (the straps are 54.4 um apart)::
 
     [WARNING PSM-0039] Unconnected instance u_output_buffer/read_addr\[30\]$_DFFE_PN0P_/VPWR
       at location (2913.370um, 634.670um).
     [ERROR PSM-0069] Check connectivity failed on VDD.
 
-The strip has no rows. The register had been put there by the move of the
-FIFO address registers (``flow/read_registers.tcl``), which sets each one
-just outside the macro edge nearest to the pin that it drives, and it kept
-that place, with the status FIRM, from global placement to the end. Run p8h
-added a hard blockage over the strips and gave the same placement and
-global route as run p8e to the last figure, since no cell is placed there
-but by that move, and was stopped. The move now takes the nearest edge that
-has rows beyond it (run p8i).
+The register had been put there by the move of the FIFO address registers
+(``flow/read_registers.tcl``), which sets each one just outside the macro
+edge nearest to the pin that it drives, and it kept that place, with the
+status FIRM, from global placement to the end. Run p8h added a hard blockage
+over the strips and gave the same placement and global route as run p8e to
+the last figure, since no cell is placed there but by that move, and was
+stopped. The move now takes the nearest edge that has rows beyond it (run
+p8i).
 
 5. Result
 =========
