@@ -36,7 +36,9 @@ coverage and mutants pass. The layout changed from that of run p7g with the
 merge node of commits `a498fa6` to `9b45440` and the core reset tree of
 commit `1b59fd2` (`runs/p8.rst`): setup moved from -0.298 ns to -1.040 ns,
 and port skew and clock slew, open in run p7g, now pass. `runs/signoff.csv`
-holds the figures of that run.
+holds the figures of that run. `make ci` from a clean clone of commit
+`59b2425` with an empty home folder passed 33 of 33 steps in 40 minutes and
+repeated run p8i to the flow's final report (-1.177 ns).
 
 ## Targets and results
 
