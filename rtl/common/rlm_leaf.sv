@@ -32,6 +32,7 @@ module rlm_leaf
   input  logic                             rd_valid,
   input  logic [31:0]                      rd_data,
 
+  output logic                             in_use,
   output logic                             out_valid,
   output logic [CAND_W-1:0]                out_data,
   input  logic [FREE_W-1:0]                out_free
@@ -220,6 +221,10 @@ module rlm_leaf
   // therefore drop leaf_ready without a row_start, and a row_start of the old
   // frame that follows is still taken.
   assign leaf_ready = !command_active && (!next_loaded || (!in_flight && hold_empty));
+
+  // The row gives candidates: runs, or in erosion the gap of an empty row.
+  // The merge tree shares equal starts by these flags.
+  assign in_use = command_reads || (current_erode && command_exists);
 
   // Next fetch state
   logic                   active_next;

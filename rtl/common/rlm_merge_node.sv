@@ -5,14 +5,13 @@
 
 module rlm_merge_node
   import rlm_pkg::*;
-#(
-  parameter int LEFT_LEAVES  = 1,
-  parameter int RIGHT_LEAVES = 1
-)
 (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+
+  input  logic [USED_W-1:0]            left_used,
+  input  logic [USED_W-1:0]            right_used,
 
   input  logic [LANE_COUNT_W-1:0]      left_count,
   input  logic [LANES-1:0][CAND_W-1:0] left_data,
@@ -231,25 +230,28 @@ module rlm_merge_node
     end
   end
 
-  // Equal starts go right first in RIGHT_LEAVES of every LEFT_LEAVES +
-  // RIGHT_LEAVES cycles in which the node writes its parent, and left first
-  // in the others, spread evenly. A row whose candidates share a start
-  // column then drains every leaf at about the same rate, so leaves that
-  // share a bank are not left until last. Counting every cycle instead would
+  // Equal starts go right first in right_used of every left_used +
+  // right_used cycles in which the node writes its parent, and left first in
+  // the others, spread evenly. The counts are the leaves in use below each
+  // child, so every leaf of a row whose candidates share a start column
+  // drains at about the same rate, and no child is left with a long tail
+  // that only its own leaves can deliver. Counting every cycle instead would
   // let the share fall in step with a parent that takes every other cycle.
-  localparam int SHARE_TOTAL = LEFT_LEAVES + RIGHT_LEAVES;
-  localparam int SHARE_W     = $clog2(SHARE_TOTAL + 1);
+  localparam int SHARE_W = USED_W + 2;
 
+  logic [SHARE_W-1:0] used_total;
   logic [SHARE_W-1:0] share;
+  logic [SHARE_W-1:0] share_sum;
   logic [SHARE_W-1:0] share_after;
   logic               right_first;
   logic               right_first_after;
 
   // Values after a cycle that writes the parent, formed from registers alone,
   // so the late write count only selects them
-  assign share_after       = right_first ? SHARE_W'(int'(share) + RIGHT_LEAVES - SHARE_TOTAL)
-                                         : SHARE_W'(int'(share) + RIGHT_LEAVES);
-  assign right_first_after = int'(share_after) + RIGHT_LEAVES >= SHARE_TOTAL;
+  assign used_total        = SHARE_W'(left_used) + SHARE_W'(right_used);
+  assign share_sum         = share + SHARE_W'(right_used);
+  assign share_after       = right_first ? share_sum - used_total : share_sum;
+  assign right_first_after = share_after + SHARE_W'(right_used) >= used_total;
 
   // The tie order has a register of its own, because it enters every start
   // compare at the lowest bit, the far end of the compare's carry chain.
@@ -300,11 +302,11 @@ module rlm_merge_node
   // Entry k with c entries of the other side ahead of it has rank k + c. It
   // is safe to pass only when the other window shows an entry of the same row
   // that does not go before it, or that side's marker, because every later
-  // entry of that side starts no earlier. An entry at column 0 needs no such
-  // entry, so a row whose candidates all start there (runs clipped at column
-  // 0) does not wait for the slower child. A right marker never passes
-  // itself: it leaves with the left one, which ranks after every candidate of
-  // the row.
+  // entry of that side starts no earlier. An entry at column 0 may also pass
+  // when every entry that the other window shows goes before it, since
+  // nothing starts earlier, so runs clipped at column 0 never wait for the
+  // slower child. A right marker never passes itself: it leaves with the
+  // left one, which ranks after every candidate of the row.
   logic [LANES-1:0][LANES-1:0] left_pick;
   logic [LANES-1:0][LANES-1:0] right_pick;
 
@@ -317,13 +319,13 @@ module rlm_merge_node
             current[LEFT][position]
             && (ahead == 0 || right_ahead[position][(ahead+LANES-1)%LANES])
             && ((!right_ahead[position][ahead] && current[RIGHT][ahead])
-                || (ahead == 0 && !current[RIGHT][0] && zero_start[LEFT][position]));
+                || (!current[RIGHT][ahead] && zero_start[LEFT][position]));
         right_pick[position][position+ahead] =
             current[RIGHT][position]
             && !marker[RIGHT][position]
             && (ahead == 0 || left_ahead[position][(ahead+LANES-1)%LANES])
             && ((!left_ahead[position][ahead] && current[LEFT][ahead])
-                || (ahead == 0 && !current[LEFT][0] && zero_start[RIGHT][position]));
+                || (!current[LEFT][ahead] && zero_start[RIGHT][position]));
       end
     end
   end

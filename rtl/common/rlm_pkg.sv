@@ -21,6 +21,7 @@ package rlm_pkg;
   localparam int LANE_COUNT_W = 3;
   localparam int QUEUE_DEPTH  = 8;
   localparam int FREE_W       = 4;
+  localparam int USED_W       = $clog2(LEAVES + 1);
 
   // Candidate: marker, first column, last column
   localparam int CAND_W       = 1 + 2 * COLUMN_W;
