@@ -688,11 +688,13 @@
   // ==========================================================================
 
   // Segment k reads row offset k mod 8, so a row below the top seven reads
-  // eight banks. Erosion takes origin 7 so that output row y waits for input
-  // row y, as in dilation with origin 0.
-  function automatic setup_t clipped_setup(bit erode, int left, int right);
-    setup_t setup = new_setup(erode, 16384, 8, erode ? 7 : 0, 6);
-    for (int k = 0; k < MAX_SEGMENTS; k++) begin
+  // eight banks. The element is as high as its segments reach. Erosion takes
+  // the bottom row as origin so that output row y waits for input row y, as
+  // in dilation with origin 0, and the input never paces the output.
+  function automatic setup_t clipped_setup(bit erode, int left, int right, int segments = MAX_SEGMENTS);
+    int     height = (segments < 8) ? segments : 8;
+    setup_t setup  = new_setup(erode, 16384, height, erode ? height - 1 : 0, 6);
+    for (int k = 0; k < segments; k++) begin
       add_segment(setup, k % 8, left, right);
     end
     return setup;
@@ -767,6 +769,16 @@
     setup = clipped_setup(1'b0, 200, 0);
     row   = pitched_row(10, 150);
     clipped_window("clipped_partial", setup, row, 10, worst);
+
+    // Five segments on five banks use leaves 0 to 4 only, so the leaves in
+    // use are spread unevenly over the tree
+    setup = clipped_setup(1'b0, 16383, 0, 5);
+    row   = pitched_row(1000, 150);
+    clipped_window("clipped_five", setup, row, 14, worst);
+
+    setup = clipped_setup(1'b1, 0, 16383, 5);
+    row.push_back('{first: 16000, last: 16383});
+    clipped_window("clipped_five_erode", setup, row, 14, worst);
 
     $display("FIGURE clipped_bound_percent %0d", int'($ceil(100.0 * worst)));
     check_errors("after the clipped frames");

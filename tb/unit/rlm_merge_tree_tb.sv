@@ -14,12 +14,17 @@ module rlm_merge_tree_tb;
   // which gives about 3,960 candidates per 1000 cycles
   localparam int RATE_FLOOR = 3900;
 
+  // Leaf sets of the zero_used cases: the first LEAVES are leaves 0 to k,
+  // the rest are drawn at random
+  localparam int SUBSET_TRIALS = 40;
+
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
 
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
+  logic [LEAVES-1:0]             leaf_used = '1;
   logic [LEAVES-1:0]             leaf_valid;
   logic [LEAVES-1:0][CAND_W-1:0] leaf_data;
   logic [LEAVES-1:0][FREE_W-1:0] leaf_free;
@@ -33,6 +38,7 @@ module rlm_merge_tree_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
+    .leaf_used  (leaf_used),
     .leaf_valid (leaf_valid),
     .leaf_data  (leaf_data),
     .leaf_free  (leaf_free),
@@ -338,6 +344,23 @@ module rlm_merge_tree_tb;
     end
   endtask
 
+  // Every candidate starts in column 0, on the leaves in use only. The others
+  // give markers alone, as leaves without a segment do.
+  task automatic queue_zero_subset(int rows, int per_leaf, logic [LEAVES-1:0] used);
+    int last;
+    leaf_used = used;
+    for (int row = 0; row < rows; row++) begin
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        last = 0;
+        for (int index = 0; index < per_leaf && used[leaf]; index++) begin
+          last = last + 1 + $urandom_range(30);
+          add(leaf, 0, last);
+        end
+      end
+      end_row();
+    end
+  endtask
+
   // Candidates in column order, every share-th one to the right half of the
   // tree and the rest to the left half, round robin over each half's leaves
   task automatic queue_split(int rows, int per_row, int share);
@@ -383,6 +406,9 @@ module rlm_merge_tree_tb;
   // --------------------------------------------------------------------------
 
   initial begin
+    logic [LEAVES-1:0] used;
+    int                in_use;
+
     leaf_valid    = '0;
     leaf_data     = '0;
     root_free     = '0;
@@ -423,6 +449,19 @@ module rlm_merge_tree_tb;
     run_case("random_full", 0, 1'b0, 0);
     queue_zero_starts(8, 100);
     run_case("zero_starts", 0, 1'b0, RATE_FLOOR);
+
+    // Leaves in use spread unevenly over the tree, each set held to
+    // min(4, K) candidates a cycle for K leaves in use, less 2.5 %
+    for (int trial = 0; trial < SUBSET_TRIALS; trial++) begin
+      used = (trial < LEAVES) ? LEAVES'((1 << (trial + 1)) - 1) : LEAVES'($urandom());
+      if (used == '0) begin
+        used = LEAVES'(1);
+      end
+      in_use = $countones(used);
+      queue_zero_subset(8, 150, used);
+      run_case($sformatf("zero_used_%0d", trial), 0, 1'b0, ((in_use < LANES) ? in_use : LANES) * 975);
+    end
+    leaf_used = '1;
 
     if (errors != 0) begin
       $fatal(1, "rlm_merge_tree_tb: FAIL, %0d errors", errors);
