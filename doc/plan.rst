@@ -252,6 +252,9 @@ Port          Dir    Width               Description
 clk           in     1                   Core clock
 rst_n         in     1                   Core reset after its synchronizer
 scan_en       in     1                   Test enable of the clock gates
+left_used     in     USED_W              Leaves in use below the left child
+right_used    in     USED_W              Leaves in use below the right child
+out_used      out    USED_W              Leaves in use below the node
 left_count    in     3                   Candidates written by the left child
 left_data     in     LANES x CAND_W      Left child's lanes
 left_free     out    4                   Free entries of the left queue
@@ -270,28 +273,30 @@ are ranked by FIRST, and a tie between the children is broken by the node's
 tie order for that cycle. A candidate may go when the other child's window
 shows a candidate of the same row that ranks after it, or the other child's
 marker, because every later candidate of that child starts no earlier. A
-candidate with FIRST 0 may go even when the other window is empty, since no
-candidate starts earlier; this holds for candidates only, and a marker
-leaves only by the marker rule below. Entries behind a marker belong to the
-next row and
-are not compared. The candidates picked from both windows go out in rank
-order in lanes 0 to 3. The node passes one marker once the markers of both
-children for that row are at the heads of their queues, and it may pass the
-candidates in front of them in the same cycle.
+candidate with FIRST 0 may also go when every entry that the other window
+shows ranks ahead of it, since no candidate starts earlier. This holds for
+candidates only, and a marker leaves only by the marker rule below. Entries
+behind a marker belong to the next row and are not compared. The candidates
+picked from both windows go out in rank order in lanes 0 to 3. The node
+passes one marker once the markers of both children for that row are at the
+heads of their queues, and it may pass the candidates in front of them in
+the same cycle.
 
-The tie order gives the right child the first place in ``RIGHT_LEAVES`` of
-every ``LEFT_LEAVES`` + ``RIGHT_LEAVES`` cycles in which the node writes its
+The tie order gives the right child the first place in ``right_used`` of
+every ``left_used`` + ``right_used`` cycles in which the node writes its
 parent, spread evenly by an accumulator, and the left child in the others.
-The two counts are the node's parameters, set by the tree to the number of
-leaves under each child (8 and 3 at the root of the
-11-leaf tree, equal counts and so alternate cycles at every node of the
-16-leaf tree). A row whose candidates share one start column, such as runs
-cut at column 0 by a wide extension, then drains every leaf at about the same
-rate, rather than one child after the other. The tie order enters each start
-compare as its lowest bit: the right candidate ranks first when {right
+Each leaf flags whether its current row gives candidates (section 3.5). Each
+node registers the counts of its children and gives their sum to its parent
+as ``out_used``, so a change reaches the root after one cycle per level.
+``USED_W`` is 4 bits at 11 leaves and 5 at 16. A row whose candidates share
+one start column, such as runs cut at column 0 by a wide extension, then
+drains every leaf in use at about the same rate, so that no child is left
+with a tail that only its own leaves can deliver. The tie order enters each
+start compare as its lowest bit: the right candidate ranks first when {right
 FIRST, 0} is less than {left FIRST, right first}, so a tie goes right in the
 cycles whose tie bit is 1, and the 15-bit compare has the logic depth of the
-14-bit one.
+14-bit one. The counts and the accumulator reach the tie bit through
+registers, so they stay off the node's compare path.
 
 The node decides what to pop in the cycle in which it compares, with no
 pipeline stage in between. The path runs from the queue registers through the
@@ -331,6 +336,10 @@ Absent row     None, in both modes
 C is the last column of the frame. The gaps of a row are the intervals before
 the first run, between runs and after the last run. In erosion the loader has
 already reflected the element, so the leaf never swaps the extensions.
+
+The leaf's ``in_use`` output is 1 from ``row_start`` on while its row gives
+candidates, that is, when the row has runs, or in erosion when it exists. The
+merge tree shares equal starts by these flags.
 
 ``leaf_ready`` rises in the cycle after the leaf's last read is granted, or
 after the marker of a row without reads is committed, while read data may

@@ -12,6 +12,7 @@ module rlm_merge_node
 
   input  logic [USED_W-1:0]            left_used,
   input  logic [USED_W-1:0]            right_used,
+  output logic [USED_W-1:0]            out_used,
 
   input  logic [LANE_COUNT_W-1:0]      left_count,
   input  logic [LANES-1:0][CAND_W-1:0] left_data,
@@ -239,6 +240,23 @@ module rlm_merge_node
   // let the share fall in step with a parent that takes every other cycle.
   localparam int SHARE_W = USED_W + 2;
 
+  // The counts change at row starts only, so each node registers them and
+  // the sum up the tree takes a cycle a level rather than one long path.
+  logic [USED_W-1:0] used_left;
+  logic [USED_W-1:0] used_right;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used_left  <= '0;
+      used_right <= '0;
+    end else begin
+      used_left  <= left_used;
+      used_right <= right_used;
+    end
+  end
+
+  assign out_used = used_left + used_right;
+
   logic [SHARE_W-1:0] used_total;
   logic [SHARE_W-1:0] share;
   logic [SHARE_W-1:0] share_sum;
@@ -248,10 +266,10 @@ module rlm_merge_node
 
   // Values after a cycle that writes the parent, formed from registers alone,
   // so the late write count only selects them
-  assign used_total        = SHARE_W'(left_used) + SHARE_W'(right_used);
-  assign share_sum         = share + SHARE_W'(right_used);
+  assign used_total        = SHARE_W'(used_left) + SHARE_W'(used_right);
+  assign share_sum         = share + SHARE_W'(used_right);
   assign share_after       = right_first ? share_sum - used_total : share_sum;
-  assign right_first_after = share_after + SHARE_W'(right_used) >= used_total;
+  assign right_first_after = share_after + SHARE_W'(used_right) >= used_total;
 
   // The tie order has a register of its own, because it enters every start
   // compare at the lowest bit, the far end of the compare's carry chain.

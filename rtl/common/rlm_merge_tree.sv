@@ -65,14 +65,13 @@ module rlm_merge_tree
 
       if (HAS_LEFT && HAS_RIGHT) begin : g_merge
 
-        assign stream_used[level][node] = stream_used[level-1][LEFT_CHILD] + stream_used[level-1][RIGHT_CHILD];
-
         rlm_merge_node u_node (
           .clk         (clk),
           .rst_n       (rst_n),
           .scan_en     (scan_en),
           .left_used   (stream_used[level-1][LEFT_CHILD]),
           .right_used  (stream_used[level-1][RIGHT_CHILD]),
+          .out_used    (stream_used[level][node]),
           .left_count  (stream_count[level-1][LEFT_CHILD]),
           .left_data   (stream_data[level-1][LEFT_CHILD]),
           .left_free   (stream_free[level-1][LEFT_CHILD]),
