@@ -32,7 +32,7 @@ module rlm_leaf
   input  logic                             rd_valid,
   input  logic [31:0]                      rd_data,
 
-  output logic                             in_use,
+  output logic [RUN_COUNT_W-1:0]           weight,
   output logic                             out_valid,
   output logic [CAND_W-1:0]                out_data,
   input  logic [FREE_W-1:0]                out_free
@@ -222,10 +222,6 @@ module rlm_leaf
   // frame that follows is still taken.
   assign leaf_ready = !command_active && (!next_loaded || (!in_flight && hold_empty));
 
-  // The row gives candidates: runs, or in erosion the gap of an empty row.
-  // The merge tree shares equal starts by these flags.
-  assign in_use = command_reads || (current_erode && command_exists);
-
   // Next fetch state
   logic                   active_next;
   logic                   reads_next;
@@ -250,6 +246,20 @@ module rlm_leaf
       if ((granted && grant_last) || commit) begin
         active_next = 1'b0;
       end
+    end
+  end
+
+  // Candidates that the row gives, for the merge tree's tie order: one a run,
+  // and in erosion one more for the gap after the last run
+  logic row_erode;
+
+  assign row_erode = row_new_frame ? next_erode : current_erode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight <= '0;
+    end else if (row_start) begin
+      weight <= row_exists ? row_runs + RUN_COUNT_W'(row_erode) : '0;
     end
   end
 

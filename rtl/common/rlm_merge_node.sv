@@ -10,9 +10,9 @@ module rlm_merge_node
   input  logic                         rst_n,
   input  logic                         scan_en,
 
-  input  logic [USED_W-1:0]            left_used,
-  input  logic [USED_W-1:0]            right_used,
-  output logic [USED_W-1:0]            out_used,
+  input  logic [WEIGHT_W-1:0]          left_weight,
+  input  logic [WEIGHT_W-1:0]          right_weight,
+  output logic [WEIGHT_W-1:0]          out_weight,
 
   input  logic [LANE_COUNT_W-1:0]      left_count,
   input  logic [LANES-1:0][CAND_W-1:0] left_data,
@@ -231,33 +231,35 @@ module rlm_merge_node
     end
   end
 
-  // Equal starts go right first in right_used of every left_used +
-  // right_used cycles in which the node writes its parent, and left first in
-  // the others, spread evenly. The counts are the leaves in use below each
-  // child, so every leaf of a row whose candidates share a start column
-  // drains at about the same rate, and no child is left with a long tail
-  // that only its own leaves can deliver. Counting every cycle instead would
-  // let the share fall in step with a parent that takes every other cycle.
-  localparam int SHARE_W = USED_W + 2;
+  // Equal starts go right first in right_weight of every left_weight +
+  // right_weight cycles in which the node writes its parent, and left first
+  // in the others, spread evenly. A weight is the number of candidates that
+  // the leaves below a child give in their current rows, so the children of
+  // a row whose candidates share a start column drain in proportion and end
+  // together, and no child is left with a tail that only its own leaves can
+  // deliver. Counting every cycle instead would let the share fall in step
+  // with a parent that takes every other cycle. With both weights 0 the
+  // right child goes first and the share holds.
+  localparam int SHARE_W = WEIGHT_W + 2;
 
-  // The counts change at row starts only, so each node registers them and
+  // The weights change at row starts only, so each node registers them and
   // the sum up the tree takes a cycle a level rather than one long path.
-  logic [USED_W-1:0] used_left;
-  logic [USED_W-1:0] used_right;
+  logic [WEIGHT_W-1:0] weight_left;
+  logic [WEIGHT_W-1:0] weight_right;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_left  <= '0;
-      used_right <= '0;
+      weight_left  <= '0;
+      weight_right <= '0;
     end else begin
-      used_left  <= left_used;
-      used_right <= right_used;
+      weight_left  <= left_weight;
+      weight_right <= right_weight;
     end
   end
 
-  assign out_used = used_left + used_right;
+  assign out_weight = weight_left + weight_right;
 
-  logic [SHARE_W-1:0] used_total;
+  logic [SHARE_W-1:0] weight_total;
   logic [SHARE_W-1:0] share;
   logic [SHARE_W-1:0] share_sum;
   logic [SHARE_W-1:0] share_after;
@@ -265,11 +267,13 @@ module rlm_merge_node
   logic               right_first_after;
 
   // Values after a cycle that writes the parent, formed from registers alone,
-  // so the late write count only selects them
-  assign used_total        = SHARE_W'(used_left) + SHARE_W'(used_right);
-  assign share_sum         = share + SHARE_W'(used_right);
-  assign share_after       = right_first ? share_sum - used_total : share_sum;
-  assign right_first_after = share_after + SHARE_W'(used_right) >= used_total;
+  // so the late write count only selects them. The share is reduced by its
+  // own overflow rather than by the tie bit, because the weights change at
+  // row starts, and a share formed with the old weights must never wrap.
+  assign weight_total      = SHARE_W'(weight_left) + SHARE_W'(weight_right);
+  assign share_sum         = share + SHARE_W'(weight_right);
+  assign share_after       = (share_sum >= weight_total) ? share_sum - weight_total : share_sum;
+  assign right_first_after = share_after + SHARE_W'(weight_right) >= weight_total;
 
   // The tie order has a register of its own, because it enters every start
   // compare at the lowest bit, the far end of the compare's carry chain.
@@ -336,14 +340,14 @@ module rlm_merge_node
         left_pick[position][position+ahead] =
             current[LEFT][position]
             && (ahead == 0 || right_ahead[position][(ahead+LANES-1)%LANES])
-            && ((!right_ahead[position][ahead] && current[RIGHT][ahead])
-                || (!current[RIGHT][ahead] && zero_start[LEFT][position]));
+            && !right_ahead[position][ahead]
+            && (current[RIGHT][ahead] || zero_start[LEFT][position]);
         right_pick[position][position+ahead] =
             current[RIGHT][position]
             && !marker[RIGHT][position]
             && (ahead == 0 || left_ahead[position][(ahead+LANES-1)%LANES])
-            && ((!left_ahead[position][ahead] && current[LEFT][ahead])
-                || (!current[LEFT][ahead] && zero_start[RIGHT][position]));
+            && !left_ahead[position][ahead]
+            && (current[LEFT][ahead] || zero_start[RIGHT][position]);
       end
     end
   end

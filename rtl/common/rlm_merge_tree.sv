@@ -10,7 +10,7 @@ module rlm_merge_tree
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  input  logic [LEAVES-1:0]             leaf_used,
+  input  logic [LEAVES-1:0][RUN_COUNT_W-1:0] leaf_weight,
   input  logic [LEAVES-1:0]             leaf_valid,
   input  logic [LEAVES-1:0][CAND_W-1:0] leaf_data,
   output logic [LEAVES-1:0][FREE_W-1:0] leaf_free,
@@ -26,12 +26,12 @@ module rlm_merge_tree
   localparam int LEVELS = (LEAVES > 1) ? $clog2(LEAVES) : 0;
   localparam int SLOTS  = 1 << LEVELS;
 
-  // Stream at each tree position, level 0 at the leaves, with the number of
-  // leaves in use below it
+  // Stream at each tree position, level 0 at the leaves, with the weight of
+  // the leaves below it
   logic [LANE_COUNT_W-1:0]      stream_count [LEVELS+1][SLOTS];
   logic [LANES-1:0][CAND_W-1:0] stream_data  [LEVELS+1][SLOTS];
   logic [FREE_W-1:0]            stream_free  [LEVELS+1][SLOTS];
-  logic [USED_W-1:0]            stream_used  [LEVELS+1][SLOTS];
+  logic [WEIGHT_W-1:0]          stream_weight [LEVELS+1][SLOTS];
 
   // --------------------------------------------------------------------------
   // Leaves
@@ -39,12 +39,12 @@ module rlm_merge_tree
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_leaf
     if (slot < LEAVES) begin : g_used
-      assign stream_used[0][slot]  = USED_W'(leaf_used[slot]);
+      assign stream_weight[0][slot] = WEIGHT_W'(leaf_weight[slot]);
       assign stream_count[0][slot] = LANE_COUNT_W'(leaf_valid[slot]);
       assign stream_data[0][slot]  = {{((LANES-1)*CAND_W){1'b0}}, leaf_data[slot]};
       assign leaf_free[slot]       = stream_free[0][slot];
     end else begin : g_unused
-      assign stream_used[0][slot]  = '0;
+      assign stream_weight[0][slot] = '0;
       assign stream_count[0][slot] = '0;
       assign stream_data[0][slot]  = '0;
     end
@@ -69,9 +69,9 @@ module rlm_merge_tree
           .clk         (clk),
           .rst_n       (rst_n),
           .scan_en     (scan_en),
-          .left_used   (stream_used[level-1][LEFT_CHILD]),
-          .right_used  (stream_used[level-1][RIGHT_CHILD]),
-          .out_used    (stream_used[level][node]),
+          .left_weight  (stream_weight[level-1][LEFT_CHILD]),
+          .right_weight (stream_weight[level-1][RIGHT_CHILD]),
+          .out_weight   (stream_weight[level][node]),
           .left_count  (stream_count[level-1][LEFT_CHILD]),
           .left_data   (stream_data[level-1][LEFT_CHILD]),
           .left_free   (stream_free[level-1][LEFT_CHILD]),
@@ -85,7 +85,7 @@ module rlm_merge_tree
 
       end else if (HAS_LEFT) begin : g_pass
 
-        assign stream_used[level][node]          = stream_used[level-1][LEFT_CHILD];
+        assign stream_weight[level][node]        = stream_weight[level-1][LEFT_CHILD];
         assign stream_count[level][node]         = stream_count[level-1][LEFT_CHILD];
         assign stream_data[level][node]          = stream_data[level-1][LEFT_CHILD];
         assign stream_free[level-1][LEFT_CHILD]  = stream_free[level][node];
@@ -93,7 +93,7 @@ module rlm_merge_tree
 
       end else if (IN_TREE) begin : g_empty
 
-        assign stream_used[level][node]          = '0;
+        assign stream_weight[level][node]        = '0;
         assign stream_count[level][node]         = '0;
         assign stream_data[level][node]          = '0;
         assign stream_free[level-1][LEFT_CHILD]  = '0;
@@ -101,7 +101,7 @@ module rlm_merge_tree
 
       end else begin : g_outside
 
-        assign stream_used[level][node]  = '0;
+        assign stream_weight[level][node] = '0;
         assign stream_count[level][node] = '0;
         assign stream_data[level][node]  = '0;
         assign stream_free[level][node]  = '0;

@@ -12,6 +12,7 @@ package rlm_pkg;
   localparam int COLUMN_W     = 14;
   localparam int RUN_ADDR_W   = 9;
   localparam int RUN_COUNT_W  = 10;
+  localparam int WEIGHT_W     = RUN_COUNT_W + $clog2(LEAVES);
   localparam int MAX_RUNS     = 512;
   localparam int OFFSET_W     = 3;
   localparam int MAX_HEIGHT   = 8;
@@ -21,7 +22,6 @@ package rlm_pkg;
   localparam int LANE_COUNT_W = 3;
   localparam int QUEUE_DEPTH  = 8;
   localparam int FREE_W       = 4;
-  localparam int USED_W       = $clog2(LEAVES + 1);
 
   // Candidate: marker, first column, last column
   localparam int CAND_W       = 1 + 2 * COLUMN_W;

@@ -268,7 +268,7 @@ module rlm_top
   logic [LEAVES-1:0]                    leaf_rd_valid;
   logic [LEAVES-1:0][31:0]              leaf_rd_data;
 
-  logic [LEAVES-1:0]                    leaf_in_use;
+  logic [LEAVES-1:0][RUN_COUNT_W-1:0]   leaf_weight;
   logic [LEAVES-1:0]                    leaf_out_valid;
   logic [LEAVES-1:0][CAND_W-1:0]        leaf_out_data;
   logic [LEAVES-1:0][FREE_W-1:0]        leaf_out_free;
@@ -311,7 +311,7 @@ module rlm_top
       .rd_grant         (leaf_grant[leaf]),
       .rd_valid         (leaf_rd_valid[leaf]),
       .rd_data          (leaf_rd_data[leaf]),
-      .in_use           (leaf_in_use[leaf]),
+      .weight           (leaf_weight[leaf]),
       .out_valid        (leaf_out_valid[leaf]),
       .out_data         (leaf_out_data[leaf]),
       .out_free         (leaf_out_free[leaf])
@@ -330,7 +330,7 @@ module rlm_top
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .leaf_used  (leaf_in_use),
+    .leaf_weight (leaf_weight),
     .leaf_valid (leaf_out_valid),
     .leaf_data  (leaf_out_data),
     .leaf_free  (leaf_out_free),
