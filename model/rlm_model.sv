@@ -13,6 +13,7 @@ package rlm_model;
 
   localparam int LINE_PIXELS  = 16384;
   localparam int MAX_RUNS     = 512;
+  localparam int ROW_BANKS    = 9;
   localparam int MAX_SEGMENTS = rlm_pkg::LEAVES;  // one per leaf stream
   localparam int SLOT_WORDS   = 16;
   localparam int STORE_WORDS  = 256;
@@ -177,6 +178,7 @@ package rlm_model;
     row_t        result[$];
     bit          result_dense[$];
     int          candidates[$];
+    int          bank_candidates[$];
     int          total_candidates;
 
     function new(element frame_shape);
@@ -239,12 +241,15 @@ package rlm_model;
       result.delete();
       result_dense.delete();
       candidates.delete();
+      bank_candidates.delete();
       total_candidates = 0;
 
       for (int y = 0; y < height; y++) begin
         row_t out        = shape.erode ? full_line : '0;
         bit   out_dense  = 1'b0;
         int   row_count  = 0;
+        int   per_bank[ROW_BANKS] = '{default: 0};
+        int   bank_most  = 0;
 
         foreach (shape.segments[i]) begin
           segment_t segment = shape.segments[i];
@@ -259,6 +264,7 @@ package rlm_model;
           line = counts[source];
           out_dense |= line.dense;
           row_count += shape.erode ? line.gaps : line.runs;
+          per_bank[source % ROW_BANKS] += shape.erode ? line.gaps : line.runs;
 
           for (int x = 0; x < width; x++) begin
             if (shape.erode) begin
@@ -279,7 +285,11 @@ package rlm_model;
 
         result.push_back(out);
         result_dense.push_back(out_dense);
+        foreach (per_bank[bank]) begin
+          bank_most = (per_bank[bank] > bank_most) ? per_bank[bank] : bank_most;
+        end
         candidates.push_back(row_count);
+        bank_candidates.push_back(bank_most);
         total_candidates += row_count;
       end
     endfunction

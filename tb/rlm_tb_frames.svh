@@ -298,8 +298,9 @@
     return real'(window_candidates) * 1000.0 / real'(cycles);
   endfunction
 
-  // Cycles of the window's rows at the stated max(N / min(4, B), M / 2),
-  // where input row r lies in bank r mod 9
+  // Cycles of the window's rows at the stated max(N / min(4, B), M / 2, K),
+  // where input row r lies in bank r mod 9 and K is the most candidates that
+  // one bank gives
   function automatic real window_bound_cycles();
     real total = 0.0;
     foreach (window_frames[f]) begin
@@ -319,6 +320,7 @@
         end
         banks = read.num();
         merge = (banks == 0) ? 0.0 : real'(model.candidates[y]) / real'((banks < 4) ? banks : 4);
+        merge = (real'(model.bank_candidates[y]) > merge) ? real'(model.bank_candidates[y]) : merge;
         total += (merge > real'(out.size()) / 2.0) ? merge : real'(out.size()) / 2.0;
       end
     end

@@ -700,6 +700,15 @@
     return setup;
   endfunction
 
+  // A frame of equal rows
+  function automatic frame_rows_t repeated_rows(run_list_t row, int rows);
+    frame_rows_t image;
+    for (int r = 0; r < rows; r++) begin
+      image.push_back(row);
+    end
+    return image;
+  endfunction
+
   // Two-pixel runs at a pitch of 8 columns
   function automatic run_list_t pitched_row(int first, int runs);
     run_list_t row;
@@ -710,17 +719,13 @@
   endfunction
 
   // One frame alone in the window, held to the stated rate
-  task automatic clipped_window(string name, setup_t setup, run_list_t row, int rows, inout real worst);
+  task automatic clipped_window(string name, setup_t setup, frame_rows_t image, inout real worst);
     setup_t      setups[$];
     frame_rows_t frames[$];
-    run_list_t   image[$];
     real         bound_cycles;
     real         ratio;
     longint      cycles;
 
-    for (int r = 0; r < rows; r++) begin
-      image.push_back(row);
-    end
     setups.push_back(setup);
     frames.push_back(image);
     wait_drained();
@@ -735,7 +740,7 @@
     note($sformatf("%s: %0d candidates in %0d cycles, the stated rate gives %0.0f (%0.1f %%)",
                    name, window_candidates, cycles, bound_cycles, 100.0 * ratio));
     if (ratio < 0.99) begin
-      fail($sformatf("%s merged faster than min(4, B) allows: %0d cycles, bound %0.0f", name, cycles, bound_cycles));
+      fail($sformatf("%s merged faster than the stated rate allows: %0d cycles, bound %0.0f", name, cycles, bound_cycles));
     end
     if (ratio > 1.15) begin
       fail($sformatf("%s took %0d cycles, over 115%% of the stated %0.0f", name, cycles, bound_cycles));
@@ -746,9 +751,10 @@
   endtask
 
   task automatic test_clipped();
-    setup_t    setup;
-    run_list_t row;
-    real       worst = 0.0;
+    setup_t      setup;
+    run_list_t   row;
+    frame_rows_t image;
+    real         worst = 0.0;
 
     enable_input();
     source_gap_percent = 0;
@@ -757,28 +763,37 @@
     // Every widened run starts at column 0
     setup = clipped_setup(1'b0, 16383, 0);
     row   = pitched_row(1000, 150);
-    clipped_window("clipped_dilate", setup, row, 14, worst);
+    clipped_window("clipped_dilate", setup, repeated_rows(row, 14), worst);
 
     // The right extension clips every gap in erosion. A run at the line end
     // keeps the eroded rows from being empty.
     setup = clipped_setup(1'b1, 0, 16383);
     row.push_back('{first: 16000, last: 16383});
-    clipped_window("clipped_erode", setup, row, 14, worst);
+    clipped_window("clipped_erode", setup, repeated_rows(row, 14), worst);
 
     // The first 24 of 150 runs clipped
     setup = clipped_setup(1'b0, 200, 0);
     row   = pitched_row(10, 150);
-    clipped_window("clipped_partial", setup, row, 10, worst);
+    clipped_window("clipped_partial", setup, repeated_rows(row, 10), worst);
 
     // Five segments on five banks use leaves 0 to 4 only, so the leaves in
     // use are spread unevenly over the tree
     setup = clipped_setup(1'b0, 16383, 0, 5);
     row   = pitched_row(1000, 150);
-    clipped_window("clipped_five", setup, row, 14, worst);
+    clipped_window("clipped_five", setup, repeated_rows(row, 14), worst);
 
     setup = clipped_setup(1'b1, 0, 16383, 5);
     row.push_back('{first: 16000, last: 16383});
-    clipped_window("clipped_five_erode", setup, row, 14, worst);
+    clipped_window("clipped_five_erode", setup, repeated_rows(row, 14), worst);
+
+    // Rows of 80 to 240 runs, so that the five leaves of an output row give
+    // different numbers of candidates
+    setup = clipped_setup(1'b0, 16383, 0, 5);
+    image.delete();
+    for (int r = 0; r < 14; r++) begin
+      image.push_back(pitched_row(1000, 80 + 40 * (r % 5)));
+    end
+    clipped_window("clipped_uneven", setup, image, worst);
 
     $display("FIGURE clipped_bound_percent %0d", int'($ceil(100.0 * worst)));
     check_errors("after the clipped frames");

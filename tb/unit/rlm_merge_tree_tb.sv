@@ -14,9 +14,8 @@ module rlm_merge_tree_tb;
   // which gives about 3,960 candidates per 1000 cycles
   localparam int RATE_FLOOR = 3900;
 
-  // Leaf sets of the zero_used cases: the first LEAVES are leaves 0 to k,
-  // the rest are drawn at random
-  localparam int SUBSET_TRIALS = 40;
+  // Leaf sets of the zero_used cases
+  localparam int ZERO_TRIALS = 40;
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -24,7 +23,7 @@ module rlm_merge_tree_tb;
 
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
-  logic [LEAVES-1:0]             leaf_used = '1;
+  logic [LEAVES-1:0][RUN_COUNT_W-1:0] leaf_weight = '0;
   logic [LEAVES-1:0]             leaf_valid;
   logic [LEAVES-1:0][CAND_W-1:0] leaf_data;
   logic [LEAVES-1:0][FREE_W-1:0] leaf_free;
@@ -38,7 +37,7 @@ module rlm_merge_tree_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
-    .leaf_used  (leaf_used),
+    .leaf_weight (leaf_weight),
     .leaf_valid (leaf_valid),
     .leaf_data  (leaf_data),
     .leaf_free  (leaf_free),
@@ -57,6 +56,7 @@ module rlm_merge_tree_tb;
 
   logic [CAND_W-1:0] row_part    [STREAMS][$];
   logic [CAND_W-1:0] leaf_stream [STREAMS][$];
+  int                row_size    [STREAMS][$];
   logic [CAND_W-1:0] expected    [$];
 
   int     stall_percent;
@@ -107,6 +107,7 @@ module rlm_merge_tree_tb;
         candidates_in++;
       end
       leaf_stream[leaf].push_back(MARKER);
+      row_size[leaf].push_back(row_part[leaf].size());
       row_part[leaf].delete();
     end
     expected.push_back(MARKER);
@@ -180,10 +181,12 @@ module rlm_merge_tree_tb;
   endfunction
 
   // Inputs change at the falling edge. The root lanes seen then are the ones
-  // that the receiver appends at the next rising edge.
+  // that the receiver appends at the next rising edge. A leaf's weight is the
+  // size of the row that it is giving, as a leaf takes it at its row start.
   always @(negedge clk) begin
     cycle++;
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      leaf_weight[leaf] = (row_size[leaf].size() != 0) ? RUN_COUNT_W'(row_size[leaf][0]) : '0;
       if (rst_n && leaf_stream[leaf].size() != 0 && leaf_free[leaf] != '0
           && $urandom_range(99) >= stall_percent) begin
         leaf_valid[leaf] = 1'b1;
@@ -211,6 +214,9 @@ module rlm_merge_tree_tb;
       end
       for (int leaf = 0; leaf < LEAVES; leaf++) begin
         if (leaf_valid[leaf]) begin
+          if (leaf_stream[leaf][0][CAND_MARKER]) begin
+            void'(row_size[leaf].pop_front());
+          end
           void'(leaf_stream[leaf].pop_front());
         end
       end
@@ -344,15 +350,15 @@ module rlm_merge_tree_tb;
     end
   endtask
 
-  // Every candidate starts in column 0, on the leaves in use only. The others
-  // give markers alone, as leaves without a segment do.
-  task automatic queue_zero_subset(int rows, int per_leaf, logic [LEAVES-1:0] used);
+  // Every candidate starts in column 0. Leaf k gives counts[k] candidates a
+  // row, and a leaf with none gives markers alone, as a leaf without a
+  // segment does.
+  task automatic queue_zero_counts(int rows, int counts[LEAVES]);
     int last;
-    leaf_used = used;
     for (int row = 0; row < rows; row++) begin
       for (int leaf = 0; leaf < LEAVES; leaf++) begin
         last = 0;
-        for (int index = 0; index < per_leaf && used[leaf]; index++) begin
+        for (int index = 0; index < counts[leaf]; index++) begin
           last = last + 1 + $urandom_range(30);
           add(leaf, 0, last);
         end
@@ -360,6 +366,26 @@ module rlm_merge_tree_tb;
       end_row();
     end
   endtask
+
+  // Candidates per 1000 cycles at the stated rate less 2.5 %. A row takes
+  // N / min(4, K) cycles for K leaves in use, and no fewer than the largest
+  // count, since a leaf gives one candidate a cycle.
+  function automatic int zero_counts_floor(int counts[LEAVES]);
+    int  total = 0;
+    int  used  = 0;
+    int  most  = 0;
+    real cycles;
+    foreach (counts[leaf]) begin
+      total += counts[leaf];
+      used  += (counts[leaf] != 0) ? 1 : 0;
+      most   = (counts[leaf] > most) ? counts[leaf] : most;
+    end
+    cycles = real'(total) / real'((used < LANES) ? used : LANES);
+    if (real'(most) > cycles) begin
+      cycles = real'(most);
+    end
+    return int'(975.0 * real'(total) / cycles);
+  endfunction
 
   // Candidates in column order, every share-th one to the right half of the
   // tree and the rest to the left half, round robin over each half's leaves
@@ -406,8 +432,7 @@ module rlm_merge_tree_tb;
   // --------------------------------------------------------------------------
 
   initial begin
-    logic [LEAVES-1:0] used;
-    int                in_use;
+    int counts[LEAVES];
 
     leaf_valid    = '0;
     leaf_data     = '0;
@@ -450,18 +475,30 @@ module rlm_merge_tree_tb;
     queue_zero_starts(8, 100);
     run_case("zero_starts", 0, 1'b0, RATE_FLOOR);
 
-    // Leaves in use spread unevenly over the tree, each set held to
-    // min(4, K) candidates a cycle for K leaves in use, less 2.5 %
-    for (int trial = 0; trial < SUBSET_TRIALS; trial++) begin
-      used = (trial < LEAVES) ? LEAVES'((1 << (trial + 1)) - 1) : LEAVES'($urandom());
-      if (used == '0) begin
-        used = LEAVES'(1);
+    // Leaves in use spread unevenly over the tree: leaves 0 to k with 150
+    // candidates each, then random sets with random counts
+    for (int trial = 0; trial < ZERO_TRIALS; trial++) begin
+      foreach (counts[leaf]) begin
+        if (trial < LEAVES) begin
+          counts[leaf] = (leaf <= trial) ? 150 : 0;
+        end else begin
+          counts[leaf] = ($urandom_range(1) == 1) ? $urandom_range(100, 300) : 0;
+        end
       end
-      in_use = $countones(used);
-      queue_zero_subset(8, 150, used);
-      run_case($sformatf("zero_used_%0d", trial), 0, 1'b0, ((in_use < LANES) ? in_use : LANES) * 975);
+      if (counts.sum() == 0) begin
+        counts[0] = 150;
+      end
+      queue_zero_counts(8, counts);
+      run_case($sformatf("zero_used_%0d", trial), 0, 1'b0, zero_counts_floor(counts));
     end
-    leaf_used = '1;
+
+    // Four leaves of 384 candidates on the left of the level-3 node and one
+    // of 512 on its right
+    foreach (counts[leaf]) begin
+      counts[leaf] = (leaf < 4) ? 384 : (leaf == 4) ? 512 : 0;
+    end
+    queue_zero_counts(4, counts);
+    run_case("zero_uneven", 0, 1'b0, zero_counts_floor(counts));
 
     if (errors != 0) begin
       $fatal(1, "rlm_merge_tree_tb: FAIL, %0d errors", errors);
