@@ -250,16 +250,21 @@ module rlm_leaf
   end
 
   // Candidates that the row gives, for the merge tree's tie order: one a run,
-  // and in erosion one more for the gap after the last run
-  logic row_erode;
-
-  assign row_erode = row_new_frame ? next_erode : current_erode;
+  // and in erosion one more for the gap after the last run. They are taken
+  // in the cycle after row_start from the registered run count, which the
+  // first grant can lower only at the end of that cycle, so that the bank
+  // select stays off this path.
+  logic row_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight <= '0;
-    end else if (row_start) begin
-      weight <= row_exists ? row_runs + RUN_COUNT_W'(row_erode) : '0;
+      row_started <= 1'b0;
+      weight      <= '0;
+    end else begin
+      row_started <= row_start;
+      if (row_started) begin
+        weight <= command_exists ? reads_left + RUN_COUNT_W'(current_erode) : '0;
+      end
     end
   end
 
