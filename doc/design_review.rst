@@ -497,8 +497,8 @@ The merge node rule that passes candidates at column 0 and shares equal
 starts between the children (finding F6) changes the architecture of the
 tree, so the plan was reviewed again, given only the requirements, the plan
 and the interface specification. The findings and what became of them are
-listed below. Finding N1 is open: its fix changes the RTL, and the layout of
-run p8i was signed off on the rule as it stands.
+listed below. Finding N1 was mended by sharing equal starts by weight,
+which was reviewed in turn (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -518,15 +518,15 @@ run p8i was signed off on the rule as it stands.
        rule applies only to an empty window, so the node passes 2 and
        averages 3 per cycle against the 4 that the stated rate gives.
      - Serious
-     - Proposed: a candidate at column 0 also passes when every entry that
-       the other window shows ranks ahead of it. Not made; the share of
-       equal starts follows the leaves built under each child, not those in
-       use. A simulation of the case on the RTL of commit ``9b45440``,
-       outside the testbench's runs, took 681 cycles for three rows of 750
-       candidates where the stated rate gives about 563 (4 per cycle with
-       nothing cut); with the proposed rule it took 669, so the share must
-       follow the leaves in use as well.
-     - Open. No run of the testbench holds the case
+     - A candidate at column 0 also passes when every entry that the other
+       window shows ranks ahead of it, and equal starts are shared by the
+       candidates that each child holds (section 6). On the RTL of commit
+       ``9b45440`` three rows of the case took 681 cycles where the stated
+       rate gives about 563, and 669 with the column-0 change alone. With
+       both changes they take 564.
+     - clipped_five and clipped_five_erode in rate3 (107.3 % and 107.7 %
+       of the stated cycles at 11 and 16 leaves, 123.9 % and 127.1 % on
+       commit ``fcdd381``); unit testbench cases zero_used
    * - N2
      - A marker taken as a candidate at column 0 could pass alone and move
        the next candidates into the following row.
@@ -572,3 +572,55 @@ run p8i was signed off on the rule as it stands.
      - Both kits share the changed RTL, and the IHP reference is
        synthesized again from it.
      - eq-ihp, port-sim
+
+6. Shares by candidate weight
+=============================
+
+The mend of finding N1 shares equal starts by weight, where a leaf's weight
+is the number of candidates that its current row gives and a node's weight
+is the sum below it. A first version weighted each leaf in use by 1. The
+rule was reviewed as in section 5, with a cycle model of the plan's node
+written for the review. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Leaves weighted 1 each: four leaves of 384 candidates at column 0 on
+       the left of the level-3 node and one of 512 on its right. The right
+       leaf gets 0.8 per cycle, the left side ends near cycle 480, and the
+       right leaf then delivers its last 104 alone: 597 cycles in the
+       review's model against 512.
+     - Serious
+     - Each leaf's weight is the candidate count of its row, so both
+       children end together. The interface specification also bounds a
+       row by the most candidates from one bank.
+     - clipped_uneven in rate3 (111.3 % at 11 and 16 leaves, 115.0 % with
+       weights of 1, 130.1 % on commit ``fcdd381``); unit testbench cases
+       zero_used and zero_uneven, where weights of 1 miss the rate on 21 of
+       29 random sets
+   * - W2
+     - The column-0 term, read literally, adds an AND of four compare
+       outputs to the eligibility of each pick, one more gate level on the
+       node loop path.
+     - Minor
+     - The term is written as "does not rank after the other side's entry
+       at its rank, and that entry exists or the candidate starts at column
+       0", an OR of a 14-bit zero test that settles before the compare.
+     - Node loop path in the layout (section 5, N3)
+   * - W3
+     - With both weights 0 the share of "0 in every 0 cycles" is undefined,
+       and an accumulator reduced by the tie bit can wrap when the weights
+       shrink at a row start.
+     - Minor
+     - The accumulator is reduced by its own overflow, and with both
+       weights 0 the right child goes first and the share holds. The wrap
+       was seen in the unit testbench before the change.
+     - Unit testbench cases zero_used, which change the weights at every
+       case

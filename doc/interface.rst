@@ -375,11 +375,15 @@ RESYNC write and discard end in one cycle   A new discard starts after the
 ===================
 
 A row whose segments read ``B`` different row banks merges at most
-min(4, ``B``) candidate intervals per cycle, and the output carries at most
-two runs per cycle. A row with ``N`` candidate intervals and ``M`` output runs
-therefore takes about max(``N``/min(4, ``B``), ``M``/2) cycles. The
-candidates pass in column order, so a stretch of columns whose candidates
-come from fewer banks passes at one candidate per cycle from each of them.
+min(4, ``B``) candidate intervals per cycle, a bank gives at most one per
+cycle, and the output carries at most two runs per cycle. A row with ``N``
+candidate intervals and ``M`` output runs, of which at most ``K`` come from
+one bank, therefore takes about max(``N``/min(4, ``B``), ``M``/2, ``K``)
+cycles. The candidates pass in column order, so a stretch of columns whose
+candidates come from fewer banks passes at one candidate per cycle from each
+of them. Candidates that start in the same column, such as runs cut at
+column 0 by a wide extension, are shared between the banks in proportion to
+the number that each holds.
 
 The first-run latency L is counted inside the block, from the clock edge at
 which a row bank captures the first read address of an output row to the edge

@@ -252,9 +252,9 @@ Port          Dir    Width               Description
 clk           in     1                   Core clock
 rst_n         in     1                   Core reset after its synchronizer
 scan_en       in     1                   Test enable of the clock gates
-left_used     in     USED_W              Leaves in use below the left child
-right_used    in     USED_W              Leaves in use below the right child
-out_used      out    USED_W              Leaves in use below the node
+left_weight   in     WEIGHT_W            Candidates of the left child's row
+right_weight  in     WEIGHT_W            Candidates of the right child's row
+out_weight    out    WEIGHT_W            Sum of the two, registered
 left_count    in     3                   Candidates written by the left child
 left_data     in     LANES x CAND_W      Left child's lanes
 left_free     out    4                   Free entries of the left queue
@@ -282,21 +282,25 @@ passes one marker once the markers of both children for that row are at the
 heads of their queues, and it may pass the candidates in front of them in
 the same cycle.
 
-The tie order gives the right child the first place in ``right_used`` of
-every ``left_used`` + ``right_used`` cycles in which the node writes its
+The tie order gives the right child the first place in ``right_weight`` of
+every ``left_weight`` + ``right_weight`` cycles in which the node writes its
 parent, spread evenly by an accumulator, and the left child in the others.
-Each leaf flags whether its current row gives candidates (section 3.5). Each
-node registers the counts of its children and gives their sum to its parent
-as ``out_used``, so a change reaches the root after one cycle per level.
-``USED_W`` is 4 bits at 11 leaves and 5 at 16. A row whose candidates share
-one start column, such as runs cut at column 0 by a wide extension, then
-drains every leaf in use at about the same rate, so that no child is left
-with a tail that only its own leaves can deliver. The tie order enters each
-start compare as its lowest bit: the right candidate ranks first when {right
-FIRST, 0} is less than {left FIRST, right first}, so a tie goes right in the
-cycles whose tie bit is 1, and the 15-bit compare has the logic depth of the
-14-bit one. The counts and the accumulator reach the tie bit through
-registers, so they stay off the node's compare path.
+A leaf's weight is the number of candidates that its current row gives
+(section 3.5). Each node registers the weights of its children and gives
+their sum to its parent as ``out_weight``, so a change reaches the root after
+one cycle per level. ``WEIGHT_W`` is ``RUN_COUNT_W`` + log2(``LEAVES``), 14
+bits at 11 and at 16 leaves. A row whose candidates share one start column,
+such as runs cut at column 0 by a wide extension, then drains both children
+of every node in proportion to what they hold, so that they end together
+and no child is left with a tail that only its own leaves can deliver. The
+accumulator is reduced by its own overflow, so that weights that change at
+a row start never make it wrap, and with both weights 0 the right child goes
+first. The tie order enters each start compare as its lowest bit: the right
+candidate ranks first when {right FIRST, 0} is less than {left FIRST, right
+first}, so a tie goes right in the cycles whose tie bit is 1, and the 15-bit
+compare has the logic depth of the 14-bit one. The weights and the
+accumulator reach the tie bit through registers, so they stay off the node's
+compare path.
 
 The node decides what to pop in the cycle in which it compares, with no
 pipeline stage in between. The path runs from the queue registers through the
@@ -337,9 +341,10 @@ C is the last column of the frame. The gaps of a row are the intervals before
 the first run, between runs and after the last run. In erosion the loader has
 already reflected the element, so the leaf never swaps the extensions.
 
-The leaf's ``in_use`` output is 1 from ``row_start`` on while its row gives
-candidates, that is, when the row has runs, or in erosion when it exists. The
-merge tree shares equal starts by these flags.
+The leaf's ``weight`` output is set at ``row_start`` to the number of
+candidates that the row gives: its run count in dilation, one more in
+erosion, and 0 for an absent row. The merge tree shares equal starts by
+these weights.
 
 ``leaf_ready`` rises in the cycle after the leaf's last read is granted, or
 after the marker of a row without reads is committed, while read data may
@@ -582,8 +587,9 @@ therefore exactly at the bound of 10 cycles.
 A row bank has one read port in use, so a row whose segments read B
 different banks receives at most B candidates per cycle, and the tree passes
 at most four. The output buffer sends at most two runs per cycle. A row with
-N candidates and M output runs therefore takes about max(N / min(4, B), M / 2)
-cycles once the pipeline is full. The sustained workload, with an element of
+N candidates and M output runs, whose most candidates from one bank are K,
+therefore takes about max(N / min(4, B), M / 2, K) cycles once the pipeline
+is full. The sustained workload, with an element of
 at least four rows on different banks, must merge at least 3,600 candidates
 per 1,000 cycles, which is 90 % of the rate of four per cycle.
 
