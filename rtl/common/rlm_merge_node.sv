@@ -240,7 +240,7 @@ module rlm_merge_node
   // deliver. Counting every cycle instead would let the share fall in step
   // with a parent that takes every other cycle. With both weights 0 the
   // right child goes first and the share holds.
-  localparam int SHARE_W = WEIGHT_W + 2;
+  localparam int SHARE_W = WEIGHT_W + 1;
 
   // The weights change at row starts only, so each node registers them and
   // the sum up the tree takes a cycle a level rather than one long path.
@@ -259,21 +259,24 @@ module rlm_merge_node
 
   assign out_weight = weight_left + weight_right;
 
-  logic [SHARE_W-1:0] weight_total;
   logic [SHARE_W-1:0] share;
-  logic [SHARE_W-1:0] share_sum;
+  logic [SHARE_W-1:0] share_raised;
+  logic               share_over;
   logic [SHARE_W-1:0] share_after;
   logic               right_first;
   logic               right_first_after;
 
-  // Values after a cycle that writes the parent, formed from registers alone,
-  // so the late write count only selects them. The share is reduced by its
-  // own overflow rather than by the tie bit, because the weights change at
-  // row starts, and a share formed with the old weights must never wrap.
-  assign weight_total      = SHARE_W'(weight_left) + SHARE_W'(weight_right);
-  assign share_sum         = share + SHARE_W'(weight_right);
-  assign share_after       = (share_sum >= weight_total) ? share_sum - weight_total : share_sum;
-  assign right_first_after = share_after + SHARE_W'(weight_right) >= weight_total;
+  // Each cycle that writes the parent, the share loses the left weight when
+  // it has reached it, and gains the right weight otherwise, so the right
+  // child goes first in right_weight of every left_weight + right_weight
+  // such cycles. The next tie bit is formed from registers alone, both ways
+  // at once, so the late write count only selects it. The share never
+  // wraps when the weights change at a row start.
+  assign share_raised      = share + SHARE_W'(weight_right);
+  assign share_over        = share >= SHARE_W'(weight_left);
+  assign share_after       = share_over ? share - SHARE_W'(weight_left) : share_raised;
+  assign right_first_after = share_over ? share >= {SHARE_W'(weight_left), 1'b0}
+                                        : share_raised >= SHARE_W'(weight_left);
 
   // The tie order has a register of its own, because it enters every start
   // compare at the lowest bit, the far end of the compare's carry chain.
