@@ -306,16 +306,15 @@ between the units and the reset rules, and are listed in the same form.
        cycle against the four that the stated rate gives. Erosion meets the
        same through the right extension.
      - Serious
-     - A candidate that starts at column 0 leaves when every entry that the
-       other window shows ranks ahead of it. Ties go to the right child in a
-       share of the cycles that write the parent equal to its share of the
-       node's candidate weight, and to the left child in the others, so both
-       children drain in proportion (sections 5 and 6).
-     - rate3, whose clipped frames (dilation, erosion, a sixth of the runs
-       cut, five segments in both modes, and five segments with rows of
-       different sizes) are held to 115 % of the stated cycles, at 11 leaves
-       and at 16 (``make bench-leaves16``); the merge tree unit testbench
-       (``zero_starts``, ``zero_used``, ``zero_uneven``)
+     - A candidate that starts at column 0 leaves without a candidate in the
+       other window. Ties go to the right child in a share of the cycles
+       that write the parent equal to its share of the node's leaves, and to
+       the left child in the others, so every leaf drains at about the same
+       rate.
+     - rate3, whose clipped frames in dilation, erosion and with a sixth of
+       the runs cut are held to 115 % of the stated cycles, at 11 leaves and
+       at 16 (``make bench-leaves16``); the merge tree unit testbench
+       (``zero_starts``)
 
 3. Runs
 =======
@@ -599,11 +598,10 @@ written for the review. The findings are listed below.
        right leaf then delivers its last 104 alone: 597 cycles in the
        review's model against 512.
      - Serious
-     - Each leaf's weight is the candidate count of its row, in steps of 16
-       rounded up, so both children end together. The interface
-       specification also bounds a row by the most candidates from one
-       bank.
-     - clipped_uneven in rate3 (111.5 % at 11 and 16 leaves, 115.0 % with
+     - Each leaf's weight is the candidate count of its row, so both
+       children end together. The interface specification also bounds a
+       row by the most candidates from one bank.
+     - clipped_uneven in rate3 (111.3 % at 11 and 16 leaves, 115.0 % with
        weights of 1, 130.1 % on commit ``fcdd381``); unit testbench cases
        zero_used and zero_uneven, where weights of 1 miss the rate on 21 of
        29 random sets

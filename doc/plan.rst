@@ -285,12 +285,11 @@ the same cycle.
 The tie order gives the right child the first place in ``right_weight`` of
 every ``left_weight`` + ``right_weight`` cycles in which the node writes its
 parent, spread evenly by an accumulator, and the left child in the others.
-A leaf's weight is the number of candidates that its current row gives, in
-steps of 16 (section 3.5). Each node registers the weights of its children
-and gives their sum to its parent as ``out_weight``, so a change reaches the
-root after one cycle per level. ``WEIGHT_W`` is ``LEAF_WEIGHT_W`` +
-log2(``LEAVES``), 10 bits at 11 and at 16 leaves, and the accumulator has
-one bit more. A row whose candidates share one start column,
+A leaf's weight is the number of candidates that its current row gives
+(section 3.5). Each node registers the weights of its children and gives
+their sum to its parent as ``out_weight``, so a change reaches the root after
+one cycle per level. ``WEIGHT_W`` is ``RUN_COUNT_W`` + log2(``LEAVES``), 14
+bits at 11 and at 16 leaves. A row whose candidates share one start column,
 such as runs cut at column 0 by a wide extension, then drains both children
 of every node in proportion to what they hold, so that they end together
 and no child is left with a tail that only its own leaves can deliver. The
@@ -342,13 +341,10 @@ C is the last column of the frame. The gaps of a row are the intervals before
 the first run, between runs and after the last run. In erosion the loader has
 already reflected the element, so the leaf never swaps the extensions.
 
-The leaf's ``weight`` output (``LEAF_WEIGHT_W`` = 6 bits) is set in the
-cycle after ``row_start`` to the number of candidates that the row gives,
-divided by 16 and rounded up: its run count in dilation, one more in
+The leaf's ``weight`` output is set at ``row_start`` to the number of
+candidates that the row gives: its run count in dilation, one more in
 erosion, and 0 for an absent row. The merge tree shares equal starts by
-these weights. Steps of 16 keep the share within the stated rate on rows of
-100 to 300 candidates a leaf, where steps of 32 missed it by 5 % on one set
-of the unit testbench.
+these weights.
 
 ``leaf_ready`` rises in the cycle after the leaf's last read is granted, or
 after the marker of a row without reads is committed, while read data may

@@ -32,7 +32,7 @@ module rlm_leaf
   input  logic                             rd_valid,
   input  logic [31:0]                      rd_data,
 
-  output logic [LEAF_WEIGHT_W-1:0]         weight,
+  output logic [RUN_COUNT_W-1:0]           weight,
   output logic                             out_valid,
   output logic [CAND_W-1:0]                out_data,
   input  logic [FREE_W-1:0]                out_free
@@ -250,17 +250,11 @@ module rlm_leaf
   end
 
   // Candidates that the row gives, for the merge tree's tie order: one a run,
-  // and in erosion one more for the gap after the last run, in steps of
-  // 2**WEIGHT_STEP rounded up, so that only a row without candidates weighs
-  // 0. They are taken in the cycle after row_start from the registered run
-  // count, which the first grant can lower only at the end of that cycle, so
-  // that the bank select stays off this path.
-  localparam int STEP_ROUND = (1 << WEIGHT_STEP) - 1;
-
-  logic                   row_started;
-  logic [RUN_COUNT_W:0]   row_candidates;
-
-  assign row_candidates = {1'b0, reads_left} + (RUN_COUNT_W + 1)'(current_erode) + (RUN_COUNT_W + 1)'(STEP_ROUND);
+  // and in erosion one more for the gap after the last run. They are taken
+  // in the cycle after row_start from the registered run count, which the
+  // first grant can lower only at the end of that cycle, so that the bank
+  // select stays off this path.
+  logic row_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,7 +263,7 @@ module rlm_leaf
     end else begin
       row_started <= row_start;
       if (row_started) begin
-        weight <= command_exists ? row_candidates[WEIGHT_STEP +: LEAF_WEIGHT_W] : '0;
+        weight <= command_exists ? reads_left + RUN_COUNT_W'(current_erode) : '0;
       end
     end
   end

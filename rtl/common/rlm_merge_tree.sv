@@ -10,7 +10,7 @@ module rlm_merge_tree
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  input  logic [LEAVES-1:0][LEAF_WEIGHT_W-1:0] leaf_weight,
+  input  logic [LEAVES-1:0][RUN_COUNT_W-1:0] leaf_weight,
   input  logic [LEAVES-1:0]             leaf_valid,
   input  logic [LEAVES-1:0][CAND_W-1:0] leaf_data,
   output logic [LEAVES-1:0][FREE_W-1:0] leaf_free,

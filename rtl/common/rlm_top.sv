@@ -268,7 +268,7 @@ module rlm_top
   logic [LEAVES-1:0]                    leaf_rd_valid;
   logic [LEAVES-1:0][31:0]              leaf_rd_data;
 
-  logic [LEAVES-1:0][LEAF_WEIGHT_W-1:0] leaf_weight;
+  logic [LEAVES-1:0][RUN_COUNT_W-1:0]   leaf_weight;
   logic [LEAVES-1:0]                    leaf_out_valid;
   logic [LEAVES-1:0][CAND_W-1:0]        leaf_out_data;
   logic [LEAVES-1:0][FREE_W-1:0]        leaf_out_free;

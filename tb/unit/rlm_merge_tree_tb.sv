@@ -23,7 +23,7 @@ module rlm_merge_tree_tb;
 
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
-  logic [LEAVES-1:0][LEAF_WEIGHT_W-1:0] leaf_weight = '0;
+  logic [LEAVES-1:0][RUN_COUNT_W-1:0] leaf_weight = '0;
   logic [LEAVES-1:0]             leaf_valid;
   logic [LEAVES-1:0][CAND_W-1:0] leaf_data;
   logic [LEAVES-1:0][FREE_W-1:0] leaf_free;
@@ -182,12 +182,11 @@ module rlm_merge_tree_tb;
 
   // Inputs change at the falling edge. The root lanes seen then are the ones
   // that the receiver appends at the next rising edge. A leaf's weight is the
-  // size of the row that it is giving in weight steps, rounded up, as a leaf
-  // takes it at its row start.
+  // size of the row that it is giving, as a leaf takes it at its row start.
   always @(negedge clk) begin
     cycle++;
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      leaf_weight[leaf] = (row_size[leaf].size() != 0) ? LEAF_WEIGHT_W'((row_size[leaf][0] + (1 << WEIGHT_STEP) - 1) >> WEIGHT_STEP) : '0;
+      leaf_weight[leaf] = (row_size[leaf].size() != 0) ? RUN_COUNT_W'(row_size[leaf][0]) : '0;
       if (rst_n && leaf_stream[leaf].size() != 0 && leaf_free[leaf] != '0
           && $urandom_range(99) >= stall_percent) begin
         leaf_valid[leaf] = 1'b1;
