@@ -275,7 +275,7 @@ module rlm_merge_node
   assign share_raised      = share + SHARE_W'(weight_right);
   assign share_over        = share >= SHARE_W'(weight_left);
   assign share_after       = share_over ? share - SHARE_W'(weight_left) : share_raised;
-  assign right_first_after = share_over ? share >= {SHARE_W'(weight_left), 1'b0}
+  assign right_first_after = share_over ? {1'b0, share} >= {SHARE_W'(weight_left), 1'b0}
                                         : share_raised >= SHARE_W'(weight_left);
 
   // The tie order has a register of its own, because it enters every start
