@@ -162,7 +162,7 @@ proc move_address_registers {block status} {
       # Back through the buffers that synthesis put on the address
       set cells  {}
       set driver [[$iterm getNet] getFirstOutput]
-      while {$driver ne "NULL" && [regexp {__(buf|inv|clkbuf|clkinv)_} [[[$driver getInst] getMaster] getName]]} {
+      while {$driver ne "NULL" && [regexp {__(buf|bufbuf|inv|clkbuf|clkinv)_} [[[$driver getInst] getMaster] getName]]} {
         lappend cells [$driver getInst]
         set net    [[[$driver getInst] findITerm A] getNet]
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -224,3 +224,22 @@ puts "Moved $address_moved FIFO address registers beside their macro pins"
 source [file join [file dirname [info script]] pixel_stages.tcl]
 set pixel_moved [place_pixel_stages $block $status]
 puts "Moved $pixel_moved pixel stage flops beside their pins"
+
+# ------------------------------------------------------------------------------
+# Cells held by the first call
+# ------------------------------------------------------------------------------
+
+# A cell that the call ahead of global placement held and this call did not
+# move again would stay FIRM, so the legalizer would leave it off the site
+# grid. Placement had rebuilt the net of one FIFO address register with a
+# bufbuf_16 for a scan connection across the die (run p9b).
+if {$status eq "PLACED"} {
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "Released $released cells that the first call held"
+}
