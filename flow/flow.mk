@@ -106,7 +106,7 @@ check-layout:
 # The check must fail on a pixel input moved to the west edge, on a
 # placement with B8 turned and a register in a routing channel, and on the
 # placed layout against an open-item list that gives a utilization nearer the
-# target than the layout's
+# target and a field density lower than the layout's
 check-layout-bad:
 	mkdir -p $(LAYOUT_DIR)
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_BAD_DEF=$(LAYOUT_DIR)/pin_west.def \
@@ -124,12 +124,14 @@ check-layout-bad:
 	grep '^FAIL' $(LAYOUT_DIR)/check_layout_macro.log
 	grep -q '^FAIL orientation' $(LAYOUT_DIR)/check_layout_macro.log
 	grep -q '^FAIL keep-outs' $(LAYOUT_DIR)/check_layout_macro.log
-	printf 'layout-utilization  55.9 %% closer to the target than the layout\n' > $(LAYOUT_DIR)/pending_bad
+	printf '%s\n' 'layout-utilization  55.9 % closer to the target than the layout' \
+	  'layout-density-band  76.0 % below the layout figure' > $(LAYOUT_DIR)/pending_bad
 	if LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PENDING=$(LAYOUT_DIR)/pending_bad $(LAYOUT_TOOL) \
 	  scripts/check_layout.tcl > $(LAYOUT_DIR)/check_layout_listed.log 2>&1; then \
-	  echo "The layout check passed a utilization further from the target than listed"; exit 1; fi
+	  echo "The layout check passed a utilization or field density beyond the listed figure"; exit 1; fi
 	grep '^FAIL' $(LAYOUT_DIR)/check_layout_listed.log
 	grep -q '^FAIL utilization' $(LAYOUT_DIR)/check_layout_listed.log
+	grep -q '^FAIL density .* in the field' $(LAYOUT_DIR)/check_layout_listed.log
 
 layout-picture:
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(LAYOUT_DIR)/rlm_placed.png QT_QPA_PLATFORM=offscreen \

@@ -251,10 +251,13 @@ proc check_density {plan} {
     set density [expr {$free > 0 ? 100.0 * $cells / $free : 0.0}]
     set item [format "density %.1f %% in the %s (%.3f mm2, limit %.0f %%)" \
       $density $title [expr {$free / 1e6}] $limit]
-    if {$density > $limit} {
-      fail $item "above the plan's figure"
-    } else {
+    set listed [listed_figure layout-density-$region]
+    if {$density <= $limit} {
       pass $item
+    } elseif {$listed ne "" && round($density * 10) / 10.0 <= $listed + 1e-6} {
+      puts "OPEN $item: listed in $::env(LAYOUT_PENDING) at $listed %"
+    } else {
+      fail $item "above the plan's figure"
     }
   }
 }
