@@ -536,13 +536,17 @@ which was reviewed in turn (section 6).
      - rate3, whose single-leaf frames give every other leaf markers only;
        random; frames
    * - N3
-     - The node loop path misses its 7.7 ns budget in run p8i (-0.62 ns at
-       level 2 on the flow's extraction), and the plan gave no figure for
+     - The node loop path misses its 7.7 ns budget (-0.62 ns at level 2 on
+       the flow's extraction in run p8i), and the plan gave no figure for
        the logic that the rule adds.
      - Serious
      - The figure stands in the plan's measured figures and the miss in the
-       open setup item. A flag carried from the leaf that clips the run
-       would take the column-0 test off the path; not made.
+       open setup item. On the sign-off extraction the worst merge-node
+       path takes -0.44 ns of slack in run p9a (level 4, from a window
+       entry through the picks and the write count into the tie register)
+       and -0.41 ns from level 1 to level 2, against -0.48 and -0.35 ns in
+       run p8i read the same way. The column-0 test settles before the
+       compare (W2), so a flag carried from the leaf would not shorten it.
      - Open, with the setup item
    * - N4
      - The latency case allowed two segments in use on one bank, whose
