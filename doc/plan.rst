@@ -1190,20 +1190,20 @@ Figure                                     Value         Source
 Cells after synthesis                      80,905        Sign-off of run p8i
 ``LEAVES``                                 11            Trial placements,
                                                          section 2
-Placed cells                               115,419       Placement, run p8i
-Routed cells, taps and fill excluded       122,894       Run p8i
+Placed cells                               119,113       Placement, run p9c
+Routed cells, taps and fill excluded       124,731       Run p9c
 First-run latency L                        10            RTL simulation at 11
                                                          and 16 leaves,
                                                          section 4
-Placed standard-cell area A                0.956 mm2     Run p8i
+Placed standard-cell area A                1.000 mm2     Run p9c
 Outline (die)                              2,934.80 x    Section 9.1
                                            1,972.00 um
-Utilization                                54.8 %        Run p8i
-Region densities                           74 / 17 / 12  Run p8i,
+Utilization                                57.4 %        Run p9c
+Region densities                           77 / 17 / 12  Run p9c,
                                            %             section 9.5
-Global-route overflow                      5,249 tracks  Run p8i
-Worst node loop path at ss                 -0.62 ns at   Run p8i, flow's
-                                           level 2       extraction
+Global-route overflow                      5,073 tracks  Run p9c
+Worst merge-node path at ss                -0.44 ns at   Run p9c, sign-off
+                                           level 4       extraction
 Logic power on the sustained workload      102 mW        Sign-off of run p8i
                                            (estimate)
 Static IR drop                             0.06 %        Sign-off of run p8i

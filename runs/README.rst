@@ -36,10 +36,13 @@ are recorded in ``p7.rst``, with excerpts of the whole runs in
 ``p7d_signoff.txt`` and ``p7g_signoff.txt``. The merge node that passes
 rows cut at column 0 at the stated rate, the core reset tree and the FIFO
 address registers beside edges with rows (runs p8a to p8i) are recorded in
-``p8.rst``, with the excerpt of the whole sign-off run of run p8i, whose
-figures ``signoff.csv`` records, in ``p8i_signoff.txt``. Runs from p6c on were judged by sign-off, whose
+``p8.rst``, with the excerpt of the whole sign-off run of run p8i in
+``p8i_signoff.txt``. The merge node that shares equal starts by candidate
+weight (runs p9a to p9c) is recorded in ``p9.rst``, with the excerpt of the
+whole sign-off run of run p9c, whose figures ``signoff.csv`` records, in
+``p9c_signoff.txt``. Runs from p6c on were judged by sign-off, whose
 figures stand in the records; the table gives the flow's own. For runs p8b,
-p8c and p8e to p8h, which stopped before the final report, setup is read at
+p8c, p8e to p8h and p9b, which stopped before the final report, setup is read at
 the end of the repair on the global routes.
 
 1. Runs
@@ -213,6 +216,11 @@ p8g       2026-12-26  none     11      detailed        -1.27   -183.3     n/a   
 p8h       2026-12-26  none     11      global route,   -0.94   -21.3      n/a    8,467 *   n/a    n/a      n/a
                                        stopped
 p8i       2026-12-26  1b59fd2  11      GDS, whole      -1.18   -152.85    0.07   5,249 *   0      115,419  54.8
+                                       sign-off
+p9a       2026-12-26  33ffca8  11      GDS             -1.80   -80.43     0.14   5,073 *   0      119,113  57.4
+p9b       2026-12-26  9c532f8  11      detailed        -1.37   -133.1     n/a    7,095 *   2,105  n/a      56.8
+                                       route, failed
+p9c       2026-12-26  d2ed193  11      GDS, whole      -1.80   -80.43     0.14   5,073 *   0      119,113  57.4
                                        sign-off
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 

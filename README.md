@@ -13,122 +13,125 @@ the same register map, stream behaviour and cycle timing, at 100 MHz.
 ![Routed layout](doc/rlm_routed.png)
 
 The picture shows the signal wiring on met1 to met4 around the 14 SRAM
-macros of run p8i, the layout that the committed flow makes (flow of commit
-`1b59fd2`, made by `make routed-picture doc-picture`). The macro rows are
-flush with both core edges, B8 and the element store stand back to back at
-the west edge, and the output FIFO fills the east end beside the pixel gap
-(RLM engine design plan, section 9). The global-route overflow of the same
-layout is shown below, summed over met1 to met4 in 10 um tiles with the
-macros in grey (made by `make congestion-picture`).
+macros of run p9c, the layout that the committed flow makes (flow of commit
+`8ee61e8`, RTL of commit `d2ed193`, made by `make routed-picture
+doc-picture`). The macro rows are flush with both core edges, B8 and the
+element store stand back to back at the west edge, and the output FIFO fills
+the east end beside the pixel gap (RLM engine design plan, section 9). The
+global-route overflow of the same layout is shown below, summed over met1 to
+met4 in 10 um tiles with the macros in grey (made by `make
+congestion-picture`).
 
 ![Global-route overflow](doc/rlm_congestion.png)
 
 The block is **not signed off**. It reaches GDS at full size, and the whole
-sign-off command has run on the layout of run p8i in both modes at all
-three corners, in 46 minutes at -j 4 (`runs/p8i_signoff.txt`): SIGNOFF
-OPEN, with 27 checks passed and slack and electrical open on misses that
-`signoff/pending` lists. Setup at the slow corner misses by 1.040 ns on 364
-endpoints (TNS 80.8 ns) and `rin_ready` its output budget by 0.296 ns, 492
-pins break the slew limit and 2 the capacitance limit; hold, recovery, the
-other port budgets, port skew, clock slew, DRC, LVS, routing, antennas, the
-grid, IR drop, equivalence, the RTL check, gate simulation, the testbench,
-coverage and mutants pass. The layout changed from that of run p7g with the
-merge node of commits `a498fa6` to `9b45440` and the core reset tree of
-commit `1b59fd2` (`runs/p8.rst`): setup moved from -0.298 ns to -1.040 ns,
-and port skew and clock slew, open in run p7g, now pass. `runs/signoff.csv`
-holds the figures of that run. `make ci` from a clean clone of commit
-`59b2425` with an empty home folder passed 33 of 33 steps in 40 minutes and
-repeated run p8i to the flow's final report (-1.177 ns).
+sign-off command has run on the layout of run p9c in both modes at all
+three corners, in 40 minutes at -j 4 (`runs/p9c_signoff.txt`): SIGNOFF
+FAIL, with 26 checks passed. Clocks failed on the port skew (0.619 ns
+against 0.5 ns), which `signoff/pending` did not list then and lists now;
+with it listed, a run of the clock checks alone gives them OPEN. Slack and
+electrical are open on misses that `signoff/pending` lists: setup at the
+slow corner misses by 1.955 ns on 183 endpoints (TNS 56.6 ns), recovery by
+0.246 ns on 9, `rout_valid` its output budget by 0.558 ns, and in shift
+mode one output by 3 ps and one hold path by 2.7 ps; 344 pins break the
+slew limit and 3 the capacitance limit. Hold in functional mode, the other
+port budgets, clock slew, DRC, LVS, routing, antennas, the grid, IR drop,
+equivalence, the RTL check, gate simulation, the testbench, coverage and
+mutants pass. The layout changed from that of run p8i with the merge node
+of commits `a4bbc11` to `d2ed193`, which shares equal starts by candidate
+weight (`runs/p9.rst`): the merge tree and the leaves now meet within
+0.6 ns, while the core reset tree, the FIFO block and the placed area got
+worse. `runs/signoff.csv` holds the figures of that run.
 
 ## Targets and results
 
 The targets of the specification are listed below against the latest
 measured figure. Sign-off figures come from the whole sign-off run on the
-layout of run p8i (flow of commit `1b59fd2`, RTL of commit `9b45440`); the
+layout of run p9c (flow of commit `8ee61e8`, RTL of commit `d2ed193`); the
 scan shift, equivalence of the routed netlist and the layout check from the
-project's own checks on run p8i; the port checks and the runs at both leaf
-counts from the project's own checks on the RTL of commit `9b45440`. Timing
+project's own checks on run p9c; the port checks and the runs at both leaf
+counts from the project's own checks on the RTL of commit `d2ed193`. Timing
 through the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -1.040 ns, 364 of 20,929 endpoints (TNS 80.8 ns); the worst run from leaves 0 to 3 into their level-1 merge nodes, one of which the placer spread along the north band edge | p8i sign-off | Open |
-| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails; the fabric paths meet with 7.0 ns to spare | p8i sign-off | Open |
-| Scan shift | 40.0 ns on `clk` | Setup and hold met (+1.03 and +0.06 ns); the shift simulation passes all 16 chains (10,137 flops) | p8i sign-off, `make scan-shift` on p8i | Met |
-| Hold | 50 ps, also at ff | Met in both modes at all corners, +0.059 ns | p8i sign-off | Met |
-| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port but `rin_ready`, which misses by 0.296 ns | p8i sign-off | Open |
-| Port skew | 0.5 ns at the port registers | 0.308 ns on `clk` at ss | p8i sign-off | Met |
-| Slew and capacitance | 0.5 ns data slew, library capacitance | 492 pins over the slew limit at ss (181 at tt, 36 at ff); 2 pins over their capacitance limit | p8i sign-off | Open |
-| Clock slew | 150 ps at tt | 145.6 ps at the worst clock pin | p8i sign-off | Met |
-| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 54.8 % placed, 1.2 points under the target since the merge node change placed 6,000 um2 less | layout check of run p8i | Open |
-| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | layout check of run p8i | Met |
-| Layers | signals met1 to met4, grid met4 and met5 | Layout check and routing check pass | p8i sign-off | Met |
-| Static IR drop | 3 % per rail, 10 mW per SRAM | 0.06 %, fed at the met5 pins, 291 mW | p8i sign-off | Met, estimate |
-| Routing, DRC, LVS | clean | No router violation; routing, DRC and LVS pass (SRAMs as black boxes); global route overflows by 5,249 tracks before detailed routing | p8i sign-off | Met but overflow |
-| Antennas | clean | No net over | p8i sign-off | Met |
-| Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16; rows cut at column 0 within 108 % of the stated cycles | p8i sign-off, `make bench-leaves16`, `make bench-leaves11` on `9b45440` | Met in RTL simulation |
-| First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | p8i sign-off, `make bench-leaves16` on `9b45440` | Met in RTL simulation |
-| Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p8i sign-off | Met |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal to the RTL, the IHP reference synthesized again from the changed RTL; the routed netlist of run p8i equal to the RTL; the RTL check passes 6 of 6 | `make eq-synth eq-ihp` on `9b45440`, `make eq-flow` on p8i, p8i sign-off | Met |
-| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | `make port-sim` on `9b45440` | Met |
+| Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -1.955 ns, 183 of 21,943 endpoints (TNS 56.6 ns); the worst run through the core reset tree to far clock-gate enables, and over 2.4 mm to row bank B7; recovery -0.246 ns on 9 endpoints | p9c sign-off | Open |
+| Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails; the fabric paths meet | p9c sign-off | Open |
+| Scan shift | 40.0 ns on `clk` | Setup met (+0.080 ns); one output misses by 3 ps and one hold path by 2.7 ps at ff | p9c sign-off | Open |
+| Hold | 50 ps, also at ff | Met in functional mode at all corners (+0.127 ns at ff); -2.7 ps on one shift-mode path at ff | p9c sign-off | Open |
+| Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port but `rout_valid`, which misses by 0.558 ns through the core reset tree | p9c sign-off | Open |
+| Port skew | 0.5 ns at the port registers | 0.619 ns on `clk` at ss, 14 of 642 port registers over, at the `rout_data` registers | p9c sign-off | Open |
+| Slew and capacitance | 0.5 ns data slew, library capacitance | 344 pins over the slew limit at ss (112 at tt, 71 at ff); 3 pins over their capacitance limit, the worst on FIFO middle-channel nets routed round the FIFO block | p9c sign-off | Open |
+| Clock slew | 150 ps at tt | 128.4 ps at the worst clock pin | p9c sign-off | Met |
+| Outline | 3:2, 56 % utilization | Die 2,934.80 x 1,972.00 um (5,787,426 um2), 57.4 % placed, 1.4 points over the target since the weighted merge node placed 44,000 um2 more | layout check of run p9c | Open |
+| Pin edges | pixel bus north to south, rin and AHB west, rout east | Layout check passes | layout check of run p9c | Met |
+| Layers | signals met1 to met4, grid met4 and met5 | Layout check and routing check pass | p9c sign-off | Met |
+| Static IR drop | 3 % per rail, 10 mW per SRAM | 0.06 %, fed at the met5 pins, 296 mW | p9c sign-off | Met, estimate |
+| Routing, DRC, LVS | clean | No router violation; routing, DRC and LVS pass (SRAMs as black boxes); global route overflows by 5,073 tracks before detailed routing | p9c sign-off | Met but overflow |
+| Antennas | clean | No net over | p9c sign-off | Met |
+| Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16; rows cut at column 0 within 112 % of the stated cycles | p9c sign-off, `make bench-leaves16`, `make bench-leaves11` on `d2ed193` | Met in RTL simulation |
+| First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | p9c sign-off, `make bench-leaves16` on `d2ed193` | Met in RTL simulation |
+| Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p9c sign-off | Met |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal to the RTL, the IHP reference synthesized again from the changed RTL; the routed netlist of run p9c equal to the RTL; the RTL check passes 6 of 6 | `make eq-synth eq-ihp` on `d2ed193`, `make eq-flow` on p9c, p9c sign-off | Met |
+| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | `make port-sim` on `d2ed193` | Met |
 
 The sizing parameter `LEAVES` is 11. The latency bound is stated at 16
 leaves, and the latency and workload runs are also simulated at 16 leaves on
 a build copy of the design package (`make bench-leaves16`, in CI); both
 counts give 10 cycles and 3,724 candidates per 1,000 cycles, and rows whose
-runs are all cut at column 0 take at most 108 % of the cycles of the stated
-rate at 11 leaves and 105 % at 16. The 85,000 cells of the requirements
-were an estimate. The 14 macros fix the smallest
-3:2 outline, the 56 % utilization then fixes the placed cell area, and 11
-leaves give that area; 8 leaves, the count nearest 85,000 placed cells,
-would leave the outline at 44 % (`runs/leaves8.rst` to `runs/leaves16.rst`).
-Synthesis gives 80,905 cells by the sign-off command's count (RTL of
-commit `9b45440`), within the 127,500 that its size check allows against
-the planned 85,000; placement gives 115,419 before the clock tree and the
-routed layout 122,894, taps and fill left out (run p8i). The RTL was frozen at commit `0d78b2c`. Two changes
-followed: commit `3aa6aa3` gates the two stream handshakes with the core
-reset, because the bench run of both resets from a random start failed
-without it, and commits `a498fa6` to `9b45440` let the merge nodes pass
-candidates that start at column 0 without waiting for the other child and
-share equal starts between the children by their leaf counts, because rows
-whose runs a wide element cuts at column 0 merged at one candidate per cycle
-(`runs/p8.rst`, section 2). The outline is set in `flow/config.mk`.
+runs are all cut at column 0 take at most 111.2 % of the cycles of the
+stated rate at 11 leaves and 111.1 % at 16. The 85,000 cells of the
+requirements were an estimate. The 14 macros fix the smallest 3:2 outline,
+the 56 % utilization then fixes the placed cell area, and 11 leaves give
+that area; 8 leaves, the count nearest 85,000 placed cells, would leave the
+outline at 44 % (`runs/leaves8.rst` to `runs/leaves16.rst`). Synthesis
+gives 83,926 cells by the sign-off command's count (RTL of commit
+`d2ed193`), within the 127,500 that its size check allows against the
+planned 85,000; placement gives 119,113 before the clock tree and the
+routed layout 124,731, taps and fill left out (run p9c). The RTL was frozen
+at commit `0d78b2c`. Three changes followed: commit `3aa6aa3` gates the two
+stream handshakes with the core reset, because the bench run of both resets
+from a random start failed without it; commits `a498fa6` to `9b45440` let
+the merge nodes pass candidates that start at column 0 without waiting for
+the other child, because rows whose runs a wide element cuts at column 0
+merged at one candidate per cycle (`runs/p8.rst`, section 2); and commits
+`a4bbc11` to `d2ed193` share equal starts by the candidates that each child
+holds, because with the leaves in use spread unevenly over the tree such
+rows still merged at about 3.3 per cycle (`runs/p9.rst`, section 2). The
+outline is set in `flow/config.mk`.
 
 ## What is open
 
 The open items stand in `signoff/pending`, each with its figure and cause. In
 short:
 
-- Setup misses by 1.040 ns at the slow corner on 364 endpoints. The worst
-  paths run from leaves 0 to 3 into their level-1 merge nodes, where the
-  leaf widens its run and the node writes its queue in one cycle; the
-  placer spread one of those nodes over 630 by 115 um along the north band
-  edge. The repair on the global routes ended between -0.29 and -1.27 ns on
-  the placements of runs p8b to p8i, so the result rests on the placement
-  (`runs/p8.rst`, section 4).
-- `rin_ready` misses its output budget by 0.296 ns, from the row
-  sequencer's bank state through the port gate.
-- The review of the merge node rule found one open case (RLM engine design
-  review, section 5, N1): with the segments in use unevenly spread over the
-  tree, for example five segments at 11 leaves, a node can pass 3 clipped
-  candidates per cycle where the stated rate gives 4. Its fix changes the
-  RTL and is not made; no run holds the case.
-- Slew at 492 pins and capacitance at 2: mostly short nets whose drivers
-  setup repair chose against the estimate's lighter wire; the kit's
-  extraction gives them 2.4 times the estimated slew at the median
-  (`runs/p7.rst`, section 4).
-- Placed utilization is 54.8 % against the 56 % of the frozen outline: the
-  merge node change placed 6,000 um2 less, and the outline is fixed. The
-  layout check passes it only while it is listed.
-- Global routing overflows by 5,249 tracks before detailed routing, which
+- Setup misses by 1.955 ns at the slow corner on 183 endpoints, recovery by
+  0.246 ns on 9 and `rout_valid` by 0.558 ns. The worst paths run through
+  the core reset tree (32 buffers and 5.0 mm of wire to a clock-gate enable
+  2.5 mm from the synchronizer), from the row sequencer over 2.4 mm to row
+  bank B7, and inside the FIFO block. The merge node loop paths miss the
+  plan's 7.7 ns budget by up to 0.44 ns on the sign-off extraction.
+- In shift mode one output misses by 3 ps and one AHB input path its hold
+  by 2.7 ps at ff; the flow's hold repair reads the functional constraints.
+- Port skew is 0.619 ns at the `rout_data` registers, whose clock branch
+  crosses the FIFO block.
+- Slew at 344 pins and capacitance at 3: the worst on nets of the FIFO
+  middle channel that the router took 3.5 to 3.8 mm round the FIFO block
+  where it meets the channel between the FIFO columns; the rest mostly
+  short nets whose drivers setup repair chose against the estimate's
+  lighter wire (`runs/p7.rst`, section 4).
+- Placed utilization is 57.4 % against the 56 % of the frozen outline, and
+  the field's density 77.4 % against the plan's 76 %, since the weighted
+  merge node placed 44,000 um2 more. Weights in steps of 16 candidates
+  placed 56.8 %, but that layout did not route (`runs/p9.rst`, section 4).
+  The layout check passes both only while they are listed.
+- Global routing overflows by 5,073 tracks before detailed routing, which
   closes them.
-- The flow's own setup figures after placement (-0.669 ns) and at the end
-  (-1.177 ns) are listed, since the slack gate passes a negative figure only
+- The flow's own setup figures after placement (-1.685 ns) and at the end
+  (-1.801 ns) are listed, since the slack gate passes a negative figure only
   at the listed value or better.
-- The whole command uses nearly all of this machine's memory at -j 4. The
-  run on the layout of run p8i completed in 46 minutes with every check
-  judged, while one 20.3 GB reader was stopped by the kernel 11 minutes in;
-  an earlier run lost the command's own process to the kernel (run p7g).
+- The whole command uses most of this machine's memory at -j 4. The run on
+  the layout of run p9c completed in 40 minutes with every check judged.
   Run it with nothing else running.
 - Flat timing across a hierarchy is not needed while the design has one
   level, and the SDC sets no clock-path slew limit; the clock tree report
