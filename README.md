@@ -57,7 +57,7 @@ through the SRAMs rests on their typical-only views and is an estimate.
 |---|---|---|---|---|
 | Core clock | 10.0 ns, ss 1.60 V 100 C, OCV 5 %, 0.3 ns uncertainty | Setup -1.955 ns, 183 of 21,943 endpoints (TNS 56.6 ns); the worst run through the core reset tree to far clock-gate enables, and over 2.4 mm to row bank B7; recovery -0.246 ns on 9 endpoints | p9c sign-off | Open |
 | Fabric clock | 20.0 ns, 0.6 ns uncertainty | Judged together with the core clock in the functional setup item, which fails; the fabric paths meet | p9c sign-off | Open |
-| Scan shift | 40.0 ns on `clk` | Setup met (+0.080 ns); one output misses by 3 ps and one hold path by 2.7 ps at ff | p9c sign-off | Open |
+| Scan shift | 40.0 ns on `clk` | Setup met (+0.080 ns); one output misses by 3 ps and one hold path by 2.7 ps at ff; the shift simulation passes all 16 chains (10,666 flops) | p9c sign-off, `make scan-shift` on p9c | Open |
 | Hold | 50 ps, also at ff | Met in functional mode at all corners (+0.127 ns at ff); -2.7 ps on one shift-mode path at ff | p9c sign-off | Open |
 | Port budgets | rin 4.0, rout 4.5, pix 5.0, AHB 9.0 ns | Met at every port but `rout_valid`, which misses by 0.558 ns through the core reset tree | p9c sign-off | Open |
 | Port skew | 0.5 ns at the port registers | 0.619 ns on `clk` at ss, 14 of 642 port registers over, at the `rout_data` registers | p9c sign-off | Open |
