@@ -217,10 +217,10 @@ p8h       2026-12-26  none     11      global route,   -0.94   -21.3      n/a   
                                        stopped
 p8i       2026-12-26  1b59fd2  11      GDS, whole      -1.18   -152.85    0.07   5,249 *   0      115,419  54.8
                                        sign-off
-p9a       2026-12-26  33ffca8  11      GDS             -1.80   -80.43     0.14   5,073 *   0      119,113  57.4
-p9b       2026-12-26  9c532f8  11      detailed        -1.37   -133.1     n/a    7,095 *   2,105  n/a      56.8
+p9a       2026-12-26  47f4090  11      GDS             -1.80   -80.43     0.14   5,073 *   0      119,113  57.4
+p9b       2026-12-26  9560f65  11      detailed        -1.37   -133.1     n/a    7,095 *   2,105  n/a      56.8
                                        route, failed
-p9c       2026-12-26  d2ed193  11      GDS, whole      -1.80   -80.43     0.14   5,073 *   0      119,113  57.4
+p9c       2026-12-26  67c7cff  11      GDS, whole      -1.80   -80.43     0.14   5,073 *   0      119,113  57.4
                                        sign-off
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 

@@ -37,8 +37,8 @@ a4bbc11  Column-0 candidates pass behind every shown entry;    81,873  668,272  
 e773c45  Shares by candidate weight, reduced by their own      85,070  704,663  -2.36
          overflow
 feea2d0  The leaf's weight from its registered run count       85,655  706,918  -1.92
-33ffca8  The next tie bit in one carry chain                   83,940  698,268  -1.78
-9c532f8  Weights in steps of 16 candidates (taken back)        80,963  679,309  -1.45
+47f4090  The next tie bit in one carry chain                   83,940  698,268  -1.78
+9560f65  Weights in steps of 16 candidates (taken back)        80,963  679,309  -1.45
 =======  ====================================================  ======  =======  ======
 
 Commit ``a4bbc11`` gave the case 564 cycles at both leaf counts. Its latest
@@ -67,18 +67,18 @@ Rule                                   clipped_five    clipped_uneven  Random se
 =====================================  ==============  ==============  ===============
 Leaves built (commit ``fcdd381``)      123.9 %         130.1 %         24 of 29
 Leaves in use (commit ``96f3438``)     107.3 %         115.0 %         21 of 29
-Candidate weights (commit ``33ffca8``) 107.3 %         111.2 %         0 of 29
+Candidate weights (commit ``47f4090``) 107.3 %         111.2 %         0 of 29
 =====================================  ==============  ==============  ===============
 
-The unit testbench did not build on commit ``33ffca8`` (a width warning in
-the new compare, mended in commit ``d2ed193``, which gives the same
-netlist). On commit ``d2ed193`` it passes 53 of 53 cases at 11 and at 16
+The unit testbench did not build on commit ``47f4090`` (a width warning in
+the new compare, mended in commit ``5839b15``, which gives the same
+netlist). On commit ``5839b15`` it passes 53 of 53 cases at 11 and at 16
 leaves, none of the 29 random sets under the rate.
 
 3. Run p9a
 ==========
 
-Run p9a laid out commit ``33ffca8`` with the committed flow of commit
+Run p9a laid out commit ``47f4090`` with the committed flow of commit
 ``1b59fd2``. It routed with no violation and the flow's final report gives
 -1.801 ns (TNS -80.4 ns, hold +0.137 ns, overflow 5,073 tracks). The
 weighted node placed 44,000 um2 more than run p8i, so the layout check fails
@@ -130,14 +130,14 @@ the FIFO columns.
 4. Run p9b
 ==========
 
-Run p9b laid out commit ``9c532f8``, whose weights count in steps of 16
+Run p9b laid out commit ``9560f65``, whose weights count in steps of 16
 candidates, to bring the area back under the outline. Legalization first
 stopped (DPL-0033) on ``u_output_buffer/write_addr[8]``. The move of the
 FIFO address registers ahead of global placement holds them FIRM, and the
 move after global placement did not find this one again, because the placer
 had put a ``bufbuf_16`` on its address net for a scan connection across the
 die. The search back from the macro pin now passes ``bufbuf`` cells, and
-every standard cell still FIRM goes to the legalizer (commit ``8ee61e8``).
+every standard cell still FIRM goes to the legalizer (commit ``67c7cff``).
 
 The placement then gave 56.8 % utilization and 76.6 % in the field. The
 repair on the global routes went from -3.27 to -1.37 ns (TNS -133 ns) with
@@ -149,14 +149,14 @@ nets::
     102 at ( 2190.32 1006.33 ) - ( 2202.78 1014.64 ): more nets than tracks
 
 and the final report stopped on 593 faults of the layout. The weights in
-steps of 16 were taken back (commit ``fff9357``), so that the committed RTL
+steps of 16 were taken back (commit ``0499576``), so that the committed RTL
 is the one that routes.
 
 5. Run p9c
 ==========
 
 Run p9c is the committed flow with the address register fix, on the RTL of
-commit ``d2ed193``. Synthesis gives the netlist of run p9a byte for byte,
+commit ``5839b15``. Synthesis gives the netlist of run p9a byte for byte,
 and the placed and final DEF files equal those of run p9a, so the fix does
 not touch that layout. Run p9c is the layout that the committed files make.
 
@@ -171,10 +171,10 @@ its end.
 Run    Commit   Reached        Global routes,    Global routes,    Overflow
                                start             end
 =====  =======  =============  ================  ================  ========
-p9a    33ffca8  GDS            -3.47 / -270      -2.19 / -65       5,073
-p9b    9c532f8  detailed       -3.27 / -232      -1.37 / -133      7,095
+p9a    47f4090  GDS            -3.47 / -270      -2.19 / -65       5,073
+p9b    9560f65  detailed       -3.27 / -232      -1.37 / -133      7,095
                 route, failed
-p9c    d2ed193  GDS            -3.47 / -270      -2.19 / -65       5,073
+p9c    67c7cff  GDS            -3.47 / -270      -2.19 / -65       5,073
 =====  =======  =============  ================  ================  ========
 
 The flow's final report gives -1.801 ns and TNS -80.4 ns for runs p9a and

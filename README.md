@@ -14,7 +14,7 @@ the same register map, stream behaviour and cycle timing, at 100 MHz.
 
 The picture shows the signal wiring on met1 to met4 around the 14 SRAM
 macros of run p9c, the layout that the committed flow makes (flow of commit
-`8ee61e8`, RTL of commit `d2ed193`, made by `make routed-picture
+`67c7cff`, RTL of commit `5839b15`, made by `make routed-picture
 doc-picture`). The macro rows are flush with both core edges, B8 and the
 element store stand back to back at the west edge, and the output FIFO fills
 the east end beside the pixel gap (RLM engine design plan, section 9). The
@@ -38,7 +38,7 @@ slew limit and 3 the capacitance limit. Hold in functional mode, the other
 port budgets, clock slew, DRC, LVS, routing, antennas, the grid, IR drop,
 equivalence, the RTL check, gate simulation, the testbench, coverage and
 mutants pass. The layout changed from that of run p8i with the merge node
-of commits `a4bbc11` to `d2ed193`, which shares equal starts by candidate
+of commits `a4bbc11` to `5839b15`, which shares equal starts by candidate
 weight (`runs/p9.rst`): the merge tree and the leaves now meet within
 0.6 ns, while the core reset tree, the FIFO block and the placed area got
 worse. `runs/signoff.csv` holds the figures of that run.
@@ -47,10 +47,10 @@ worse. `runs/signoff.csv` holds the figures of that run.
 
 The targets of the specification are listed below against the latest
 measured figure. Sign-off figures come from the whole sign-off run on the
-layout of run p9c (flow of commit `8ee61e8`, RTL of commit `d2ed193`); the
+layout of run p9c (flow of commit `67c7cff`, RTL of commit `5839b15`); the
 scan shift, equivalence of the routed netlist and the layout check from the
 project's own checks on run p9c; the port checks and the runs at both leaf
-counts from the project's own checks on the RTL of commit `d2ed193`. Timing
+counts from the project's own checks on the RTL of commit `5839b15`. Timing
 through the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Specification | Result | Run | State |
@@ -69,11 +69,11 @@ through the SRAMs rests on their typical-only views and is an estimate.
 | Static IR drop | 3 % per rail, 10 mW per SRAM | 0.06 %, fed at the met5 pins, 296 mW | p9c sign-off | Met, estimate |
 | Routing, DRC, LVS | clean | No router violation; routing, DRC and LVS pass (SRAMs as black boxes); global route overflows by 5,073 tracks before detailed routing | p9c sign-off | Met but overflow |
 | Antennas | clean | No net over | p9c sign-off | Met |
-| Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16; rows cut at column 0 within 112 % of the stated cycles | p9c sign-off, `make bench-leaves16`, `make bench-leaves11` on `d2ed193` | Met in RTL simulation |
-| First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | p9c sign-off, `make bench-leaves16` on `d2ed193` | Met in RTL simulation |
+| Throughput | at least 3,600 candidates per 1,000 cycles | 3,724 at 11 leaves and at 16; rows cut at column 0 within 112 % of the stated cycles | p9c sign-off, `make bench-leaves16`, `make bench-leaves11` on `5839b15` | Met in RTL simulation |
+| First-run latency | at most 10 cycles at 16 leaves | 10 at 16 leaves and at 11 | p9c sign-off, `make bench-leaves16` on `5839b15` | Met in RTL simulation |
 | Testbench | every run passes, 90 % coverage, mutant bars | 16 of 16 bench items, coverage and mutants pass; gate simulation 24 of 24 | p9c sign-off | Met |
-| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal to the RTL, the IHP reference synthesized again from the changed RTL; the routed netlist of run p9c equal to the RTL; the RTL check passes 6 of 6 | `make eq-synth eq-ihp` on `d2ed193`, `make eq-flow` on p9c, p9c sign-off | Met |
-| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | `make port-sim` on `d2ed193` | Met |
+| Port check, equivalence | sky130 and IHP netlists equal to the RTL | Both synthesized netlists proved equal to the RTL, the IHP reference synthesized again from the changed RTL; the routed netlist of run p9c equal to the RTL; the RTL check passes 6 of 6 | `make eq-synth eq-ihp` on `5839b15`, `make eq-flow` on p9c, p9c sign-off | Met |
+| Port check, simulation | cycle-identical streams of both netlists | Equal on every output port in all 60,906 cycles of the sustained workload | `make port-sim` on `5839b15` | Met |
 
 The sizing parameter `LEAVES` is 11. The latency bound is stated at 16
 leaves, and the latency and workload runs are also simulated at 16 leaves on
@@ -86,7 +86,7 @@ the 56 % utilization then fixes the placed cell area, and 11 leaves give
 that area; 8 leaves, the count nearest 85,000 placed cells, would leave the
 outline at 44 % (`runs/leaves8.rst` to `runs/leaves16.rst`). Synthesis
 gives 83,926 cells by the sign-off command's count (RTL of commit
-`d2ed193`), within the 127,500 that its size check allows against the
+`5839b15`), within the 127,500 that its size check allows against the
 planned 85,000; placement gives 119,113 before the clock tree and the
 routed layout 124,731, taps and fill left out (run p9c). The RTL was frozen
 at commit `0d78b2c`. Three changes followed: commit `3aa6aa3` gates the two
@@ -95,7 +95,7 @@ from a random start failed without it; commits `a498fa6` to `9b45440` let
 the merge nodes pass candidates that start at column 0 without waiting for
 the other child, because rows whose runs a wide element cuts at column 0
 merged at one candidate per cycle (`runs/p8.rst`, section 2); and commits
-`a4bbc11` to `d2ed193` share equal starts by the candidates that each child
+`a4bbc11` to `5839b15` share equal starts by the candidates that each child
 holds, because with the leaves in use spread unevenly over the tree such
 rows still merged at about 3.3 per cycle (`runs/p9.rst`, section 2). The
 outline is set in `flow/config.mk`.
