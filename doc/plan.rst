@@ -254,7 +254,7 @@ rst_n         in     1                   Core reset after its synchronizer
 scan_en       in     1                   Test enable of the clock gates
 left_weight   in     WEIGHT_W            Candidates of the left child's row
 right_weight  in     WEIGHT_W            Candidates of the right child's row
-out_weight    out    WEIGHT_W            Sum of the two, registered
+out_weight    out    WEIGHT_W            Sum of the registered child weights
 left_count    in     3                   Candidates written by the left child
 left_data     in     LANES x CAND_W      Left child's lanes
 left_free     out    4                   Free entries of the left queue
@@ -289,13 +289,15 @@ A leaf's weight is the number of candidates that its current row gives
 (section 3.5). Each node registers the weights of its children and gives
 their sum to its parent as ``out_weight``, so a change reaches the root after
 one cycle per level. ``WEIGHT_W`` is ``RUN_COUNT_W`` + log2(``LEAVES``), 14
-bits at 11 and at 16 leaves. A row whose candidates share one start column,
+bits at 11 and at 16 leaves, and the accumulator has one bit more. A row whose candidates share one start column,
 such as runs cut at column 0 by a wide extension, then drains both children
 of every node in proportion to what they hold, so that they end together
-and no child is left with a tail that only its own leaves can deliver. The
-accumulator is reduced by its own overflow, so that weights that change at
-a row start never make it wrap, and with both weights 0 the right child goes
-first. The tie order enters each start compare as its lowest bit: the right
+and no child is left with a tail that only its own leaves can deliver. In each
+cycle that writes the parent the accumulator loses the left weight when it
+has reached it and otherwise gains the right weight, and the right child goes
+first in the next such cycle when the new value has reached the left weight.
+Weights that change at a row start therefore never make it wrap, and with
+both weights 0 the right child goes first. The tie order enters each start compare as its lowest bit: the right
 candidate ranks first when {right FIRST, 0} is less than {left FIRST, right
 first}, so a tie goes right in the cycles whose tie bit is 1, and the 15-bit
 compare has the logic depth of the 14-bit one. The weights and the
@@ -341,9 +343,9 @@ C is the last column of the frame. The gaps of a row are the intervals before
 the first run, between runs and after the last run. In erosion the loader has
 already reflected the element, so the leaf never swaps the extensions.
 
-The leaf's ``weight`` output is set at ``row_start`` to the number of
-candidates that the row gives: its run count in dilation, one more in
-erosion, and 0 for an absent row. The merge tree shares equal starts by
+The leaf's ``weight`` output is set in the cycle after ``row_start`` to the
+number of candidates that the row gives: its run count in dilation, one more
+in erosion, and 0 for an absent row. The merge tree shares equal starts by
 these weights.
 
 ``leaf_ready`` rises in the cycle after the leaf's last read is granted, or
