@@ -605,10 +605,10 @@ written for the review. The findings are listed below.
      - Each leaf's weight is the candidate count of its row, so both
        children end together. The interface specification also bounds a
        row by the most candidates from one bank.
-     - clipped_uneven in rate3 (111.3 % at 11 and 16 leaves, 115.0 % with
-       weights of 1, 130.1 % on commit ``fcdd381``); unit testbench cases
-       zero_used and zero_uneven, where weights of 1 miss the rate on 21 of
-       29 random sets
+     - clipped_uneven in rate3 (111.2 % at 11 leaves and 111.1 % at 16,
+       115.0 % with weights of 1, 130.1 % on commit ``fcdd381``); unit
+       testbench cases zero_used and zero_uneven, where weights of 1 miss
+       the rate on 21 of 29 random sets
    * - W2
      - The column-0 term, read literally, adds an AND of four compare
        outputs to the eligibility of each pick, one more gate level on the
