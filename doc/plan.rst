@@ -1189,7 +1189,7 @@ pending have not been measured yet.
 =========================================  ============  =====================
 Figure                                     Value         Source
 =========================================  ============  =====================
-Cells after synthesis                      80,905        Sign-off of run p8i
+Cells after synthesis                      83,926        Sign-off of run p9c
 ``LEAVES``                                 11            Trial placements,
                                                          section 2
 Placed cells                               119,113       Placement, run p9c
@@ -1206,7 +1206,7 @@ Region densities                           77 / 17 / 12  Run p9c,
 Global-route overflow                      5,073 tracks  Run p9c
 Worst merge-node path at ss                -0.44 ns at   Run p9c, sign-off
                                            level 4       extraction
-Logic power on the sustained workload      102 mW        Sign-off of run p8i
+Logic power on the sustained workload      107 mW        Sign-off of run p9c
                                            (estimate)
-Static IR drop                             0.06 %        Sign-off of run p8i
+Static IR drop                             0.06 %        Sign-off of run p9c
 =========================================  ============  =====================
