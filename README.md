@@ -41,7 +41,12 @@ mutants pass. The layout changed from that of run p8i with the merge node
 of commits `a4bbc11` to `5839b15`, which shares equal starts by candidate
 weight (`runs/p9.rst`): the merge tree and the leaves now meet within
 0.6 ns, while the core reset tree, the FIFO block and the placed area got
-worse. `runs/signoff.csv` holds the figures of that run.
+worse. `runs/signoff.csv` holds the figures of that run. A CI run of the
+tree of commit `4c109fe` from a clean clone with an empty home folder passed
+all 33 steps of `make ci` and repeated run p9c to the last byte of its final
+DEF: the first 10 steps in one call, the other 23 in a second call, because
+the first had been started without `PDK_ROOT` in its environment and
+stopped at placement; later commits change only documents.
 
 ## Targets and results
 
