@@ -126,12 +126,14 @@ module rlm_merge_node
       end
     end
 
-    // One clock gate for the queue, open while it pops or is written
+    // One clock gate for the queue, open while it pops or is written. The
+    // entries have no reset and count only once filled marks them, so the
+    // gate stays off the core reset, whose tree reaches the far nodes late.
     assign moving = pop[side][0] || (write_count[side] != '0);
 
     rlm_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (moving || !rst_n),
+      .enable      (moving),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
