@@ -5,14 +5,17 @@
 
 module rlm_merge_node
   import rlm_pkg::*;
+#(
+  parameter int CHILD_WEIGHT_W = WEIGHT_W - 1
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
 
-  input  logic [WEIGHT_W-1:0]          left_weight,
-  input  logic [WEIGHT_W-1:0]          right_weight,
-  output logic [WEIGHT_W-1:0]          out_weight,
+  input  logic [CHILD_WEIGHT_W-1:0]    left_weight,
+  input  logic [CHILD_WEIGHT_W-1:0]    right_weight,
+  output logic [CHILD_WEIGHT_W:0]      out_weight,
 
   input  logic [LANE_COUNT_W-1:0]      left_count,
   input  logic [LANES-1:0][CAND_W-1:0] left_data,
@@ -242,12 +245,12 @@ module rlm_merge_node
   // deliver. Counting every cycle instead would let the share fall in step
   // with a parent that takes every other cycle. With both weights 0 the
   // right child goes first and the share holds.
-  localparam int SHARE_W = WEIGHT_W + 1;
+  localparam int SHARE_W = CHILD_WEIGHT_W + 1;
 
   // The weights change at row starts only, so each node registers them and
   // the sum up the tree takes a cycle a level rather than one long path.
-  logic [WEIGHT_W-1:0] weight_left;
-  logic [WEIGHT_W-1:0] weight_right;
+  logic [CHILD_WEIGHT_W-1:0] weight_left;
+  logic [CHILD_WEIGHT_W-1:0] weight_right;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,7 +262,7 @@ module rlm_merge_node
     end
   end
 
-  assign out_weight = weight_left + weight_right;
+  assign out_weight = {1'b0, weight_left} + {1'b0, weight_right};
 
   logic [SHARE_W-1:0] share;
   logic [SHARE_W-1:0] share_raised;

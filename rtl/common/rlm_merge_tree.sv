@@ -65,13 +65,23 @@ module rlm_merge_tree
 
       if (HAS_LEFT && HAS_RIGHT) begin : g_merge
 
-        rlm_merge_node u_node (
+        // A weight below this level fits in the leaf's width and one bit a
+        // level, and the node's registers take no more
+        localparam int CHILD_WEIGHT_W = RUN_COUNT_W + level - 1;
+
+        if (CHILD_WEIGHT_W + 1 < WEIGHT_W) begin : g_weight_top
+          assign stream_weight[level][node][WEIGHT_W-1:CHILD_WEIGHT_W+1] = '0;
+        end
+
+        rlm_merge_node #(
+          .CHILD_WEIGHT_W (CHILD_WEIGHT_W)
+        ) u_node (
           .clk         (clk),
           .rst_n       (rst_n),
           .scan_en     (scan_en),
-          .left_weight  (stream_weight[level-1][LEFT_CHILD]),
-          .right_weight (stream_weight[level-1][RIGHT_CHILD]),
-          .out_weight   (stream_weight[level][node]),
+          .left_weight  (stream_weight[level-1][LEFT_CHILD][CHILD_WEIGHT_W-1:0]),
+          .right_weight (stream_weight[level-1][RIGHT_CHILD][CHILD_WEIGHT_W-1:0]),
+          .out_weight   (stream_weight[level][node][CHILD_WEIGHT_W:0]),
           .left_count  (stream_count[level-1][LEFT_CHILD]),
           .left_data   (stream_data[level-1][LEFT_CHILD]),
           .left_free   (stream_free[level-1][LEFT_CHILD]),
