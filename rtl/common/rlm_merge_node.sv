@@ -6,7 +6,9 @@
 module rlm_merge_node
   import rlm_pkg::*;
 #(
-  parameter int CHILD_WEIGHT_W = WEIGHT_W - 1
+  parameter int CHILD_WEIGHT_W = WEIGHT_W - 1,
+  parameter int LEFT_LANES     = LANES,
+  parameter int RIGHT_LANES    = LANES
 )
 (
   input  logic                         clk,
@@ -64,10 +66,15 @@ module rlm_merge_node
   logic [SIDES-1:0][LANES-1:0]             present;
   logic [SIDES-1:0][LANES-1:0]             pop;
 
-  assign write_count[LEFT]  = left_count;
-  assign write_count[RIGHT] = right_count;
-  assign write_data[LEFT]   = left_data;
-  assign write_data[RIGHT]  = right_data;
+  // A child that is a single leaf writes one lane at most, so its other
+  // lanes are left out of the queue's write logic
+  assign write_count[LEFT]  = (LEFT_LANES == 1) ? LANE_COUNT_W'(left_count[0]) : left_count;
+  assign write_count[RIGHT] = (RIGHT_LANES == 1) ? LANE_COUNT_W'(right_count[0]) : right_count;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign write_data[LEFT][lane]  = (lane < LEFT_LANES) ? left_data[lane] : '0;
+    assign write_data[RIGHT][lane] = (lane < RIGHT_LANES) ? right_data[lane] : '0;
+  end
   assign left_free          = free[LEFT];
   assign right_free         = free[RIGHT];
 

@@ -69,12 +69,19 @@ module rlm_merge_tree
         // level, and the node's registers take no more
         localparam int CHILD_WEIGHT_W = RUN_COUNT_W + level - 1;
 
+        // A child with a single leaf below it gives one lane
+        localparam int SPAN         = 1 << (level - 1);
+        localparam int LEFT_BELOW   = (LEAVES - (LEFT_CHILD << (level - 1)) < SPAN) ? LEAVES - (LEFT_CHILD << (level - 1)) : SPAN;
+        localparam int RIGHT_BELOW  = (LEAVES - (RIGHT_CHILD << (level - 1)) < SPAN) ? LEAVES - (RIGHT_CHILD << (level - 1)) : SPAN;
+
         if (CHILD_WEIGHT_W + 1 < WEIGHT_W) begin : g_weight_top
           assign stream_weight[level][node][WEIGHT_W-1:CHILD_WEIGHT_W+1] = '0;
         end
 
         rlm_merge_node #(
-          .CHILD_WEIGHT_W (CHILD_WEIGHT_W)
+          .CHILD_WEIGHT_W (CHILD_WEIGHT_W),
+          .LEFT_LANES     ((LEFT_BELOW == 1) ? 1 : LANES),
+          .RIGHT_LANES    ((RIGHT_BELOW == 1) ? 1 : LANES)
         ) u_node (
           .clk         (clk),
           .rst_n       (rst_n),
