@@ -110,9 +110,10 @@ export PLACE_DENSITY          = 0.64
 # Span in um of the lowest nets of the scan enable and core reset trees,
 # doubled at each level, and the buffers that the core reset tree leaves on
 # its root net
-export SIGNAL_TREE_SPAN     = 100
-export SIGNAL_TREE_FANOUT   = 24
-export CORE_RESET_TOP_LOADS = 1
+export SIGNAL_TREE_SPAN      = 100
+export SCAN_ENABLE_TREE_SPAN = 200
+export SIGNAL_TREE_FANOUT    = 24
+export CORE_RESET_TOP_LOADS  = 1
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -36,8 +36,8 @@ $(PNR_RESULTS)/1_2_yosys.v: $(SRAM_LEF_COPIES)
 # scripts changed is cleaned and run again from its start.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/pins.tcl flow/reset_region.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/signal_trees.tcl flow/read_registers.tcl \
-                    flow/pixel_stages.tcl flow/detail_place.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/signal_trees.tcl flow/fifo_zones.tcl \
+                    flow/read_registers.tcl flow/pixel_stages.tcl flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 CTS_SCRIPTS       = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/port_gates.tcl flow/antenna.tcl \

@@ -123,29 +123,35 @@ proc signal_tree {block root prefix {top_loads 0}} {
     inverters taken out"
 }
 
-proc signal_tree_levels {block root prefix {top_loads 0}} {
+# Sinks in the FIFO strips and middle channel get a subtree of their own for
+# each area, whose top buffer joins the rest of the tree, so that no net of
+# the tree crosses the channel between the FIFO bank columns. Grouped with
+# the rest, a level-2 net of the core reset tree ran from the middle channel
+# through that channel to the south strip and back, 5.0 mm of wire for
+# 2.5 mm of distance (run p9a).
+source [file join [file dirname [info script]] fifo_zones.tcl]
+
+proc zone_of {pin} {
+  return [zone_at $::fifo_zone_box {*}[pin_location $pin]]
+}
+
+# Each level drives groups of at most the fanout from a buffer at their
+# centre, with the span doubled at each level, until top_loads are left
+proc tree_levels {block loads prefix top_loads} {
   set dbu    [$block getDbUnitsPerMicron]
   set fanout $::env(SIGNAL_TREE_FANOUT)
-  if {$top_loads == 0} {
-    set top_loads $fanout
-  }
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-  set loads  {}
-  foreach pin [$root getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin disconnect
-      lappend loads $pin
-    }
-  }
-
-  set level 0
-  set inserted 0
-  set names {}
-  set span [expr {$::env(SIGNAL_TREE_SPAN) * $dbu}]
+  set level  0
+  set span   [expr {$::tree_span * $dbu}]
   while {[llength $loads] > $top_loads} {
     set inputs {}
     set index 0
     foreach group [split_groups $loads $fanout $span] {
+      # A lone pin goes up to the next level as it is
+      if {[llength $group] == 1} {
+        lappend inputs [lindex $group 0]
+        continue
+      }
       set name "${prefix}_${level}_${index}"
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block "${name}_net"]
@@ -161,31 +167,68 @@ proc signal_tree_levels {block root prefix {top_loads 0}} {
       [$buffer findITerm X] connect $net
       $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $buffer setPlacementStatus PLACED
-      lappend names $name
+      lappend ::tree_names $name
       lappend inputs [$buffer findITerm A]
       incr index
-      incr inserted
     }
     puts "  $prefix level $level: [llength $inputs] buffers, span [expr {$span / $dbu}] um"
     set loads $inputs
     set span [expr {2 * $span}]
     incr level
   }
+  return $loads
+}
+
+proc signal_tree_levels {block root prefix {top_loads 0}} {
+  if {$top_loads == 0} {
+    set top_loads $::env(SIGNAL_TREE_FANOUT)
+  }
+  set ::fifo_zone_box [fifo_zones $block]
+  set ::tree_names {}
+  set zones [dict create field {} north {} middle {} south {}]
+  foreach pin [$root getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      dict lappend zones [zone_of $pin] $pin
+    }
+  }
+
+  set loads [dict get $zones field]
+  foreach zone {north middle south} {
+    set zone_loads [dict get $zones $zone]
+    if {[llength $zone_loads] > 0} {
+      puts "  $prefix $zone: [llength $zone_loads] sinks"
+      set top [tree_levels $block $zone_loads "${prefix}_${zone}" 1]
+      lappend loads {*}$top
+
+      # The zone's top buffer stands at its mouth, so that the net from the
+      # field never has to pass a bank
+      set top_inst [[lindex $top 0] getInst]
+      if {[string match "${prefix}_${zone}_*" [$top_inst getName]]} {
+        $top_inst setLocation {*}[zone_mouth $::fifo_zone_box $zone [$block getDbUnitsPerMicron]]
+      }
+    }
+  }
+  set loads [tree_levels $block $loads $prefix $top_loads]
+
   foreach pin $loads {
     if {[$pin getNet] eq "NULL"} {
       $pin connect $root
     }
   }
-  foreach name $names {
+  foreach name $::tree_names {
     set_dont_touch $name
   }
-  puts "  $prefix: $inserted buffers in $level levels, [llength $loads] loads on the root net"
+  puts "  $prefix: [llength $::tree_names] buffers, [llength $loads] loads on the root net"
 }
 
 # ------------------------------------------------------------------------------
 # Scan enable
 # ------------------------------------------------------------------------------
 
+# Shift runs at 25 MHz, so the lowest nets may span twice as far and the
+# tree needs half the buffers
+set ::tree_span $::env(SCAN_ENABLE_TREE_SPAN)
 signal_tree $block [[$block findBTerm scan_en] getNet] scan_enable_tree
 
 # ------------------------------------------------------------------------------
@@ -224,4 +267,5 @@ if {$reset_root eq "" || $reset_count < 1000} {
 # eight buffers across the die left repair a net of 2.1 by 0.6 mm, which it
 # turned into a chain of 15 buffers with a 1.1 pF detour round the FIFO
 # banks, 8.5 ns from the synchronizer to the tree (run p8d).
+set ::tree_span $::env(SIGNAL_TREE_SPAN)
 signal_tree $block $reset_root core_reset_tree $::env(CORE_RESET_TOP_LOADS)
