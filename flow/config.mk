@@ -164,6 +164,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 # legalization sent away are caught.
 export FAR_CELL_DISTANCE = 100
 
+# Spacing in um of the buffers that carry the core reset to the gates of
+# output ports (port_gates.tcl)
+export PORT_CHAIN_STEP = 450
+
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # Global routing goes on with overflow, and the detailed router is judged by

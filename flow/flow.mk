@@ -40,8 +40,8 @@ PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/signal_trees.tcl fl
                     flow/read_registers.tcl flow/pixel_stages.tcl flow/detail_place.tcl
 PLACE_STAGES      = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 CTS_SCRIPTS       = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl
-ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/port_gates.tcl flow/antenna.tcl \
-                    flow/port_buffers.tcl flow/far_cells.tcl
+ROUTE_SCRIPTS     = flow/config.mk flow/global_route.tcl flow/port_gates.tcl flow/fifo_zones.tcl \
+                    flow/antenna.tcl flow/port_buffers.tcl flow/far_cells.tcl
 
 .PHONY: floorplan place congestion cts cts-congestion grt route final
 

@@ -29,6 +29,59 @@ proc is_register {inst} {
   return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}]
 }
 
+source [file join [file dirname [info script]] fifo_zones.tcl]
+
+# Buffers every chain_step um along the path from the new buffer to the
+# gate, first along the field and, for a gate in a FIFO strip or the middle
+# channel, into that area through its mouth. Left to repair, the gate net of
+# rout_valid ran along the north strip and down the channel between the FIFO
+# bank columns, 4.5 ns from the synchronizer at the west edge to the gate at
+# the east edge (run p10a).
+proc lay_chain {block from_net to_pin start end index} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set zones [fifo_zones $block]
+  set step  [expr {$::env(PORT_CHAIN_STEP) * $dbu}]
+  lassign $start sx sy
+  lassign $end ex ey
+  set zone [zone_at $zones $ex $ey]
+  if {$zone ne "field" && $sx < [lindex $zones 0]} {
+    lassign [zone_mouth $zones $zone $dbu] mx my
+    set corners [list $start [list $mx $sy] [list $mx $my] [list $ex $my] $end]
+  } else {
+    set corners [list $start [list $ex $sy] $end]
+  }
+
+  # Points every step along the corners
+  set points {}
+  set travelled 0
+  for {set corner 1} {$corner < [llength $corners]} {incr corner} {
+    lassign [lindex $corners [expr {$corner - 1}]] x0 y0
+    lassign [lindex $corners $corner] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set at [expr {$step - $travelled}]} {$at < $length} {set at [expr {$at + $step}]} {
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $at / $length}] [expr {$y0 + ($y1 - $y0) * $at / $length}]]
+    }
+    set travelled [expr {($travelled + $length) % $step}]
+  }
+
+  set net $from_net
+  set stage 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12] "port_chain_${index}_$stage"]
+    set next   [odb::dbNet_create $block "port_chain_net_${index}_$stage"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set net $next
+    incr stage
+  }
+  $to_pin disconnect
+  $to_pin connect $net
+  return $stage
+}
+
 set chain_limit 2
 set cone_depth  3
 set rewired {}
@@ -101,14 +154,13 @@ foreach bterm [$block getBTerms] {
       set wire   [odb::dbNet_create $block "port_gate_net_$index"]
       [$buffer findITerm A] connect $source
       [$buffer findITerm X] connect $wire
-      $input disconnect
-      $input connect $wire
       set origin [$source getFirstOutput]
       set anchor [expr {$origin eq "NULL" ? $gate : [$origin getInst]}]
       lassign [$anchor getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      lappend rewired "[$bterm getName] [$gate getName]/[[$input getMTerm] getName] $depth"
+      set stages [lay_chain $block $wire $input [list $x $y] [$gate getLocation] $index]
+      lappend rewired "[$bterm getName] [$gate getName]/[[$input getMTerm] getName] $depth $stages"
       $buffer setDoNotTouch 1
     }
     $gate setDoNotTouch 1
