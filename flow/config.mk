@@ -75,8 +75,8 @@ export MACRO_PLACE_HALO = 0 0
 # the FIFO middle channel and the strips beside B8 and the element store
 # (plan, section 9.5)
 export PIXEL_GAP_DENSITY   ?= 8
-export FIFO_STRIP_DENSITY  ?= 12
-export FIFO_MIDDLE_DENSITY ?= 12
+export FIFO_STRIP_DENSITY  ?= 6
+export FIFO_MIDDLE_DENSITY ?= 20
 export WEST_STRIP_DENSITY  ?= 40
 
 # Share of the height beside the west stack that the strip of B8 takes

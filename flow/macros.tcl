@@ -232,8 +232,11 @@ partial $block $dbu $fifo_west [expr {$upper_y + $bank_height}] $core_x1 $band_y
 
 # The middle channel holds the read registers and the output stage beside
 # the run output pins, so it has a density of its own. Raised to 35 % with
-# the channel widened to 80 um, it overflowed by 3,200 tracks (run p4f), so
-# it is held as low as the strips.
+# the channel widened to 80 um, it overflowed by 3,200 tracks (run p4f). At
+# 12 %, as the strips, the output stage spilled into both strips, and its
+# nets between them crossed the 20 um channel between the FIFO columns,
+# which overflowed (runs p9b, p10d and p10f). The strips are therefore held
+# lower than the channel, so that the read side stays in it (run p10j).
 partial $block $dbu $fifo_west [expr {$lower_y + $bank_height}] $core_x1 $upper_y $::env(FIFO_MIDDLE_DENSITY)
 
 # The strips beside B8 and the element store carry the port-0 wires of two
