@@ -104,9 +104,10 @@ check-layout:
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PENDING=signoff/pending $(LAYOUT_TOOL) scripts/check_layout.tcl
 
 # The check must fail on a pixel input moved to the west edge, on a
-# placement with B8 turned and a register in a routing channel, and on the
-# placed layout against an open-item list that gives a utilization nearer the
-# target and a field density lower than the layout's
+# placement with B8 turned and a register in a routing channel, on the placed
+# layout against an open-item list that gives a utilization nearer the
+# target, and on a placement with the field packed beyond the density that
+# the list gives
 check-layout-bad:
 	mkdir -p $(LAYOUT_DIR)
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_BAD_DEF=$(LAYOUT_DIR)/pin_west.def \
@@ -125,13 +126,19 @@ check-layout-bad:
 	grep -q '^FAIL orientation' $(LAYOUT_DIR)/check_layout_macro.log
 	grep -q '^FAIL keep-outs' $(LAYOUT_DIR)/check_layout_macro.log
 	printf '%s\n' 'layout-utilization  55.9 % closer to the target than the layout' \
-	  'layout-density-band  76.0 % below the layout figure' > $(LAYOUT_DIR)/pending_bad
+	  'layout-density-band  76.0 % below the packed field' > $(LAYOUT_DIR)/pending_bad
 	if LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PENDING=$(LAYOUT_DIR)/pending_bad $(LAYOUT_TOOL) \
 	  scripts/check_layout.tcl > $(LAYOUT_DIR)/check_layout_listed.log 2>&1; then \
-	  echo "The layout check passed a utilization or field density beyond the listed figure"; exit 1; fi
+	  echo "The layout check passed a utilization beyond the listed figure"; exit 1; fi
 	grep '^FAIL' $(LAYOUT_DIR)/check_layout_listed.log
 	grep -q '^FAIL utilization' $(LAYOUT_DIR)/check_layout_listed.log
-	grep -q '^FAIL density .* in the field' $(LAYOUT_DIR)/check_layout_listed.log
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_BAD_DEF=$(LAYOUT_DIR)/dense_field.def \
+	  $(LAYOUT_TOOL) tests/cases/layout_dense_field.tcl
+	if LAYOUT_DEF=$(LAYOUT_DIR)/dense_field.def LAYOUT_PENDING=$(LAYOUT_DIR)/pending_bad $(LAYOUT_TOOL) \
+	  scripts/check_layout.tcl > $(LAYOUT_DIR)/check_layout_dense.log 2>&1; then \
+	  echo "The layout check passed a field density beyond the listed figure"; exit 1; fi
+	grep '^FAIL' $(LAYOUT_DIR)/check_layout_dense.log
+	grep -q '^FAIL density .* in the field' $(LAYOUT_DIR)/check_layout_dense.log
 
 layout-picture:
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(LAYOUT_DIR)/rlm_placed.png QT_QPA_PLATFORM=offscreen \
