@@ -40,10 +40,15 @@ address registers beside edges with rows (runs p8a to p8i) are recorded in
 ``p8i_signoff.txt``. The merge node that shares equal starts by candidate
 weight (runs p9a to p9c) is recorded in ``p9.rst``, with the excerpt of the
 whole sign-off run of run p9c, whose figures ``signoff.csv`` records, in
-``p9c_signoff.txt``. Runs from p6c on were judged by sign-off, whose
+``p9c_signoff.txt``. The runs that brought the timing and area of that
+node back (runs p10a to p10m) are recorded in ``p10.rst``, with the excerpts
+of the whole sign-off runs of runs p10k and p10m in ``p10k_signoff.txt`` and
+``p10m_signoff.txt``; ``signoff.csv`` records the figures of run p10m. Runs from p6c on were judged by sign-off, whose
 figures stand in the records; the table gives the flow's own. For runs p8b,
-p8c, p8e to p8h and p9b, which stopped before the final report, setup is read at
-the end of the repair on the global routes.
+p8c, p8e to p8h, p9b, p10a, p10d, p10f to p10j, which stopped before the
+final report, setup is read at the end of the repair on the global routes,
+and for runs p10b, p10c and p10e, which stopped at the layout check, after
+placement.
 
 1. Runs
 =======
@@ -221,6 +226,24 @@ p9a       2026-12-26  47f4090  11      GDS             -1.80   -80.43     0.14  
 p9b       2026-12-26  9560f65  11      detailed        -1.37   -133.1     n/a    7,095 *   2,105  n/a      56.8
                                        route, failed
 p9c       2026-12-26  67c7cff  11      GDS, whole      -1.80   -80.43     0.14   5,073 *   0      119,113  57.4
+                                       sign-off
+p10a      2026-12-26  none     11      global route    -0.87   -34.4      n/a    5,361 *   n/a    n/a      57.2
+p10b      2026-12-26  none     11      placement       -2.66   n/a        n/a    not run   n/a    n/a      50.7
+p10c      2026-12-26  none     11      placement       -3.41   n/a        n/a    not run   n/a    n/a      57.0
+p10d      2026-12-26  none     11      global route    -4.14   -409.7     n/a    9,792 *   n/a    n/a      56.7
+p10e      2026-12-26  none     11      placement       -2.00   n/a        n/a    not run   n/a    n/a      52.1
+p10f      2026-12-26  none     11      global route    -2.22   -72.9      n/a    5,059 *   n/a    n/a      53.2
+p10g      2026-12-26  none     11      global          -8.22   -1,784.1   n/a    75,513 *  n/a    n/a      53.8
+                                       route, stopped
+p10h      2026-12-26  none     11      global route    -0.71   -33.7      n/a    8,292 *   n/a    n/a      53.5
+p10i      2026-12-26  none     11      global route    -0.72   -3.8       n/a    5,244 *   n/a    n/a      53.2
+p10j      2026-12-26  none     11      GDS, sign-off   -0.15   -0.22      0.11   1,976 *   0      108,119  53.3
+                                       with --only
+p10k      2026-12-26  9601297  11      GDS, whole      -0.15   -0.22      0.11   1,976 *   0      108,119  53.3
+                                       sign-off
+p10l      2026-12-26  none     11      detailed        n/a     n/a        n/a    1,976 *   n/a    n/a      53.3
+                                       route, failed
+p10m      2026-12-26  eebec5b  11      GDS, whole      -0.02   -0.02      0.11   1,976 *   0      108,119  53.3
                                        sign-off
 ========  ==========  =======  ======  ==============  ======  =========  =====  ========  =====  =======  =====
 

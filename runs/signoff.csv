@@ -13,16 +13,16 @@ rlm,bench_rate3_bound_per_kcycle,2825
 rlm,bench_rate3_candidates_per_kcycle,2758
 rlm,bench_split_3to1_candidates_per_kcycle,3529
 rlm,bench_split_4to1_candidates_per_kcycle,3777
-rlm,cell_area_um2,1.05625e+06
+rlm,cell_area_um2,964619
 rlm,core_area_um2,5.63275e+06
 rlm,die_area_um2,5.78743e+06
-rlm,excepted_endpoints,4818
+rlm,excepted_endpoints,4592
 rlm,exceptions,10
-rlm,hold_slack_ns,-0.002659
+rlm,hold_slack_ns,0.124464
 rlm,max_delays_ns,10
 rlm,period_ns,10
-rlm,power_mw,296.259
-rlm,setup_slack_ns,-1.95532
-rlm,synth_cells,83926
-rlm,timed_endpoints,48906
-rlm,wire_length_um,5.9494e+06
+rlm,power_mw,289.327
+rlm,setup_slack_ns,0.070314
+rlm,synth_cells,74753
+rlm,timed_endpoints,48417
+rlm,wire_length_um,5.41322e+06
