@@ -134,7 +134,8 @@ The serious findings are listed below.
        plan's figures, and the global-route congestion map, both in run arr1.
        Open: the FIFO strips were found to route badly when filled, because
        their only wide opening is 108 um (runs rr to fz12), so the plan now
-       keeps them near 12 % and the band holds 73 %. A third arrangement,
+       keeps them at 6 % and the middle channel at 20 %, and the band holds
+       73 % (run p10m). A third arrangement,
        with B8 over the element store, cut the global-route overflow after
        the clock tree from 51,642 to 16,242 tracks (runs freeze and arr3f),
        which still stops detailed routing
@@ -540,14 +541,13 @@ which was reviewed in turn (section 6).
        the flow's extraction in run p8i), and the plan gave no figure for
        the logic that the rule adds.
      - Serious
-     - The figure stands in the plan's measured figures and the miss in the
-       open setup item. On the sign-off extraction the worst merge-node
-       path takes -0.44 ns of slack in run p9a (level 4, from a window
-       entry through the picks and the write count into the tie register)
-       and -0.41 ns from level 1 to level 2, against -0.48 and -0.35 ns in
-       run p8i read the same way. The column-0 test settles before the
+     - The figure stands in the plan's measured figures. On the sign-off
+       extraction of run p10m the node loop paths meet with +0.240 ns at
+       levels 1 and 2 and +0.311 ns from level 2 to level 3, and the worst
+       merge-node path, a weight sum into level 2, with +0.135 ns; run p9a
+       had -0.44 ns at level 4. The column-0 test settles before the
        compare (W2), so a flag carried from the leaf would not shorten it.
-     - Open, with the setup item
+     - Sign-off of run p10m, slack
    * - N4
      - The latency case allowed two segments in use on one bank, whose
        arbitration can delay the first candidate by a cycle (L = 11).

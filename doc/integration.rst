@@ -11,12 +11,12 @@ RLM engine integration notes
 ========
 
 The RLM engine is delivered as one hard block, ``rlm_top``, laid out on
-sky130hd (sky130_fd_sc_hd). It has 11 leaf streams, 124,731 standard cells
+sky130hd (sky130_fd_sc_hd). It has 11 leaf streams, 111,275 standard cells
 (taps and fill excluded) and 14 SRAM macros, and its outline is a rectangle
 3:2 wide. Its function, ports and registers are specified in the RLM engine
 interface specification, and its design in the RLM engine design plan. The
 measured figures of section 10 are those of the layout that the block's
-flow builds (run p9c).
+flow builds (run p10m).
 
 2. Pins
 =======
@@ -52,7 +52,7 @@ buffer's channel.
 2.2 Positions
 -------------
 
-The pin positions below are taken from the routed layout of run p9c and
+The pin positions below are taken from the routed layout of run p10m and
 agree with its LEF view. The full list with coordinates is in the LEF view.
 
 ================================  =========================================
@@ -215,11 +215,10 @@ those name the slow library, and with the source latency of the clocks left
 out, so that each view carries only the block's own insertion delay.
 
 Each Liberty view agrees with flat timing of the routed block at its corner
-within 30 ps at every port (``make check-views``, run p9c), except at
-``ahb_write``, where the view is pessimistic by up to 185 ps at ss (105 ps
-at tt, 60 ps at ff), and at ``rout_ready``, pessimistic by 32 ps on its
-hold at ss: the view's writer takes several inputs of a gate on their
-paths to switch together, which flat timing does not.
+within 30 ps at every port (``make check-views``, run p10m), except at
+``ahb_write``, where the view is pessimistic by up to 182 ps at ss (104 ps
+at tt, 45 ps at ff): the view's writer takes several inputs of a gate on
+their paths to switch together, which flat timing does not.
 
 The SRAM macros have typical timing views only. The block is timed with their
 delays derated to the slow corner, and every timing figure of the block's
@@ -294,8 +293,8 @@ data after the falling edge of ``clk`` where the IHP macros give it after the
 rising edge, and a read register beside each sky130 macro keeps the cycle
 timing of the IHP block. The clock gates take ``scan_en`` as their test
 enable. The wrapper instantiates ``sdlclkp_2`` and the mux ``mux2_2``, and
-repair sizes them to the load: the routed layout of run p9c has 4
-``sdlclkp_1``, 10 ``sdlclkp_2``, 40 ``sdlclkp_4`` and a ``mux2_8``. The
+repair sizes them to the load: the routed layout of run p10m has 7
+``sdlclkp_1``, 18 ``sdlclkp_2``, 29 ``sdlclkp_4`` and a ``mux2_8``. The
 full instance list is written with the hand-off views.
 
 The read timing of each macro against its read registers is given in
@@ -304,7 +303,7 @@ section 10, as measured by the block's clock report.
 10. Measured values
 ===================
 
-The values below were measured on the layout of run p9c, at the slow corner
+The values below were measured on the layout of run p10m, at the slow corner
 in functional mode unless noted. The clock arrival and skew at the port
 registers, the power and the IR drop come from its sign-off run; the SRAM
 clock figures come from the block's clock report (``make clock-report``) on
@@ -315,20 +314,20 @@ Value                                      Measured
 =========================================  ==========================================
 Die size (um)                              2,934.80 x 1,972.00
 Core size (um)                             2,904.44 x 1,939.36
-Standard cells                             124,731, taps and fill excluded
-Registers                                  10,666
-Clock gates                                54 (4 ``sdlclkp_1``, 10 ``sdlclkp_2``,
-                                           40 ``sdlclkp_4``)
-Mean ``clk`` arrival at port registers     3.932 ns (2.164 ns at tt, 1.435 ns at
+Standard cells                             111,275, taps and fill excluded
+Registers                                  10,570
+Clock gates                                54 (7 ``sdlclkp_1``, 18 ``sdlclkp_2``,
+                                           29 ``sdlclkp_4``)
+Mean ``clk`` arrival at port registers     3.520 ns (1.937 ns at tt, 1.273 ns at
                                            ff)
-Skew of ``clk`` at port registers          0.619 ns (0.433 ns at tt, 0.289 ns at
-                                           ff), over the 0.5 ns limit at ss
-Mean ``fclk`` arrival at port registers    1.601 ns
-SRAM clock against read registers          -0.44 to +0.35 ns (read registers
+Skew of ``clk`` at port registers          0.382 ns (0.242 ns at tt, 0.175 ns at
+                                           ff)
+Mean ``fclk`` arrival at port registers    1.546 ns
+SRAM clock against read registers          -0.25 to +0.14 ns (read registers
                                            later than the macro pin is
                                            positive)
-Scan chain lengths                         94, three of 704 and twelve of 705
-Power on the sustained workload            296 mW at the typical corner, 189 mW of
+Scan chain lengths                         94, nine of 698 and six of 699
+Power on the sustained workload            289 mW at the typical corner, 189 mW of
                                            it in the SRAM macros (estimate)
 Static IR drop                             0.06 % (1.1 mV)
 =========================================  ==========================================

@@ -252,9 +252,9 @@ Port          Dir    Width               Description
 clk           in     1                   Core clock
 rst_n         in     1                   Core reset after its synchronizer
 scan_en       in     1                   Test enable of the clock gates
-left_weight   in     WEIGHT_W            Candidates of the left child's row
-right_weight  in     WEIGHT_W            Candidates of the right child's row
-out_weight    out    WEIGHT_W            Sum of the registered child weights
+left_weight   in     CHILD_WEIGHT_W      Candidates of the left child's row
+right_weight  in     CHILD_WEIGHT_W      Candidates of the right child's row
+out_weight    out    CHILD_WEIGHT_W + 1  Sum of the registered child weights
 left_count    in     3                   Candidates written by the left child
 left_data     in     LANES x CAND_W      Left child's lanes
 left_free     out    4                   Free entries of the left queue
@@ -282,14 +282,23 @@ passes one marker once the markers of both children for that row are at the
 heads of their queues, and it may pass the candidates in front of them in
 the same cycle.
 
+The parameters ``LEFT_LANES`` and ``RIGHT_LANES`` give the lanes that each
+child can write: 1 where a single leaf lies below the child, which writes one
+candidate a cycle, and ``LANES`` otherwise. The queue's write logic for the
+other lanes is left out, because a node is built once for each set of
+parameters and would otherwise keep it. Each queue's clock gate opens when
+the queue pops or is written. The entries have no reset, since only the fill
+level, which resets, marks them valid.
+
 The tie order gives the right child the first place in ``right_weight`` of
 every ``left_weight`` + ``right_weight`` cycles in which the node writes its
 parent, spread evenly by an accumulator, and the left child in the others.
 A leaf's weight is the number of candidates that its current row gives
 (section 3.5). Each node registers the weights of its children and gives
 their sum to its parent as ``out_weight``, so a change reaches the root after
-one cycle per level. ``WEIGHT_W`` is ``RUN_COUNT_W`` + log2(``LEAVES``), 14
-bits at 11 and at 16 leaves, and the accumulator has one bit more. A row whose candidates share one start column,
+one cycle per level. The parameter ``CHILD_WEIGHT_W`` is ``RUN_COUNT_W`` + L -
+1 at level L, 10 bits at level 1 and 13 at the root of 11 or 16 leaves, and
+the accumulator has one bit more. A row whose candidates share one start column,
 such as runs cut at column 0 by a wide extension, then drains both children
 of every node in proportion to what they hold, so that they end together
 and no child is left with a tail that only its own leaves can deliver. In each
@@ -1011,27 +1020,31 @@ spare, and the layout check fails a placement above any of them.
      - Free area (mm2)
      - Contents
      - Planned density
-     - Measured density (run p6o)
+     - Measured density (run p10k)
    * - Field and west strips (band west of the FIFO block, less B8 and the
        element store)
      - 1.175
      - Control, row writer, crossbar, leaves, merge tree, coalescer
      - 76 %
-     - 74.2 %
+     - 72.9 %
    * - FIFO strips and middle channel
      - 0.411
      - FIFO write and read logic, FIFO address registers, output stage
      - 18 %
-     - 17.5 %
+     - 13.1 %
    * - Pixel gaps and channels in the rows
      - 0.157
      - Pixel stages, port-1 ties
      - 13 %
-     - 12.8 %
+     - 12.4 %
 
-The partial blockages ask the placer for 12 % in the FIFO strips and middle
-channel and 8 % in the pixel gaps, and it fills each a few points above its
-share. The strips beside B8 and the element store are held at 40 % inside
+The partial blockages ask the placer for 6 % in the FIFO strips, 20 % in the
+middle channel and 8 % in the pixel gaps, and it fills each a few points
+above its share. The middle channel holds more than the strips so that the
+read side of the output buffer, with its 256 skid and run output registers,
+stays in it: with both at 12 % those registers spread over the three FIFO
+areas, and their nets overflowed the 20 um channel between the FIFO columns
+where it meets the middle channel (runs p9b, p10d and p10f). The strips beside B8 and the element store are held at 40 % inside
 the field's region, because the placer otherwise fills their east ends with
 the merge tree's first level, where the port-0 wires of B0 and B8 turn into
 the field. The field is therefore placed well above the 65 % that would
@@ -1092,9 +1105,13 @@ fabric-domain flops form a chain of their own, so no chain crosses from one
 clock tree to the other and no lockup latch is needed. The pixel stages join
 the chains. No chain ends on the first stage of a synchronizer. ``scan_en``
 gets a buffer tree built by location: each buffer (``buf_8``) drives at most
-32 pins within 150 um at the lowest level, and the span doubles at each level
-above. The buffers are kept as built, since timing repair would string them
-into chains, but their nets are open to electrical repair. The scan ports are declared in the RTL, with ``scan_out`` tied low until
+24 pins within 200 um at the lowest level, and the span doubles at each level
+above. The sinks in each FIFO area (the two strips and the middle channel)
+get a subtree of their own, whose top buffer stands at the area's west mouth,
+so that no net of the tree crosses the channel between the FIFO columns. The
+core reset gets a tree built in the same way, from nets of 100 um. The
+buffers are kept as built, since timing repair would string them into
+chains, but their nets are open to electrical repair. The scan ports are declared in the RTL, with ``scan_out`` tied low until
 the chains are stitched. The clock gates take ``scan_en`` as their test enable,
 so every gated register shifts.
 
@@ -1189,24 +1206,27 @@ pending have not been measured yet.
 =========================================  ============  =====================
 Figure                                     Value         Source
 =========================================  ============  =====================
-Cells after synthesis                      83,926        Sign-off of run p9c
+Cells after synthesis                      74,753        Sign-off of run p10m
 ``LEAVES``                                 11            Trial placements,
                                                          section 2
-Placed cells                               119,113       Placement, run p9c
-Routed cells, taps and fill excluded       124,731       Run p9c
+Placed cells                               108,119       Placement, run p10m
+Routed cells, taps and fill excluded       111,275       Run p10m
 First-run latency L                        10            RTL simulation at 11
                                                          and 16 leaves,
                                                          section 4
-Placed standard-cell area A                1.000 mm2     Run p9c
+Placed standard-cell area A                0.930 mm2     Run p10m
 Outline (die)                              2,934.80 x    Section 9.1
                                            1,972.00 um
-Utilization                                57.4 %        Run p9c
-Region densities                           77 / 17 / 12  Run p9c,
+Utilization                                53.3 %        Run p10m
+Region densities                           73 / 13 / 12  Run p10m,
                                            %             section 9.5
-Global-route overflow                      5,073 tracks  Run p9c
-Worst merge-node path at ss                -0.44 ns at   Run p9c, sign-off
-                                           level 4       extraction
-Logic power on the sustained workload      107 mW        Sign-off of run p9c
+Global-route overflow                      1,976 tracks  Run p10m
+Worst merge-node path at ss                +0.135 ns,    Run p10m, sign-off
+                                           a weight sum  extraction
+                                           into level 2;
+                                           +0.240 ns on
+                                           the node loop
+Logic power on the sustained workload      100 mW        Sign-off of run p10m
                                            (estimate)
-Static IR drop                             0.06 %        Sign-off of run p9c
+Static IR drop                             0.06 %        Sign-off of run p10m
 =========================================  ============  =====================
