@@ -26,24 +26,27 @@ by `make congestion-picture`).
 
 The block is **not signed off**. It reaches GDS at full size, and the whole
 sign-off command has run on the layout of run p10m in both modes at all
-three corners, in 41 minutes at -j 4 (`runs/p10m_signoff.txt`):
-SIGNOFF OPEN, with 28 checks passed and one open. Setup meets at
-the slow corner with +0.070 ns, hold with +0.124 ns at the fast
-corner, and recovery, every port budget, both shift-mode checks, the port
-skew, clock slew, capacitance, DRC, LVS, routing, antennas, the grid, IR
-drop, equivalence, the RTL check, gate simulation, the testbench, coverage
-and mutants pass. Electrical is open on data slew at 26 pins at the slow
-corner and none at tt or ff, which `signoff/pending` lists. The layout check
-lists one miss of its own: the placed utilization is 53.3 %, under the 56 %
-of the frozen outline. `runs/signoff.csv` holds the figures of that run.
-The layout changed from that of run p9c with commits `97d4d2f` to `eebec5b`
-(`runs/p10.rst`): the merge node no longer builds lanes that a leaf never
-writes and registers its weights in the width that its level needs, the
-queue gates stay off the core reset, the reset and scan enable trees are
-built apart in each FIFO area, the output port gates get their reset over a
-planned chain, the FIFO strips and middle channel hold the output buffer's
-read side in the channel, and the router is kept off a cut that the kit's
-abstract of one flop leaves out. CI_SENTENCE
+three corners, in 41 minutes at -j 4 (`runs/p10m_signoff.txt`): SIGNOFF
+OPEN, with 28 checks passed and one open. Setup meets at the slow corner
+with +0.070 ns, hold with +0.124 ns at the fast corner, and recovery, every
+port budget, both shift-mode checks, the port skew, clock slew, capacitance,
+DRC, LVS, routing, antennas, the grid, IR drop, equivalence, the RTL check,
+gate simulation, the testbench, coverage and mutants pass. Electrical is
+open on data slew at 26 pins at the slow corner and none at tt or ff, which
+`signoff/pending` lists. The layout check lists one miss of its own: the
+placed utilization is 53.3 %, under the 56 % of the frozen outline.
+`runs/signoff.csv` holds the figures of that run. The layout changed from
+that of run p9c with commits `97d4d2f` to `eebec5b` (`runs/p10.rst`): the
+merge node no longer builds lanes that a leaf never writes and registers its
+weights in the width that its level needs, the queue gates stay off the core
+reset, the reset and scan enable trees are built apart in each FIFO area,
+the output port gates get their reset over a planned chain, the FIFO strips
+and middle channel hold the output buffer's read side in the channel, and
+the router is kept off a cut that the kit's abstract of one flop leaves out.
+A CI run of the tree of commit `fd2da86` from a clean clone with an empty
+home folder passed all 33 steps of `make ci` in 31 minutes and repeated run
+p10m to the last byte of its placed and final DEF; later commits change only
+the README and the wording of one row of `signoff/pending`.
 
 ## Targets and results
 
@@ -118,7 +121,8 @@ short:
   section 6).
 - Placed utilization is 53.3 % against the 56 % of the frozen outline. The
   merge tree no longer builds the three lanes of each leaf child that a
-  leaf never writes, 47,000 um2 of synthesized logic, and the outline is
+  leaf never writes, and with its narrower weight registers synthesis gives
+  60,000 um2 less than on commit `5839b15`, while the outline is
   fixed at the die area of the locked limits; the requirements exclude
   logic added to reach a size. The layout check passes it only while it is
   listed.
